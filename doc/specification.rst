@@ -1,0 +1,729 @@
+Monohull-SVC specification
+==========================
+
+Monohull-SVC is the shot-tagging and veto correlator of the XFEL timing and event ASIC on IHP SG13G2.
+It takes per-shot diagnostic records from four receiver links, files them by pulse ID in sixteen
+reorder banks, scores every shot in each veto group against that group's running statistics, and
+sends one veto word per shot to the detector front ends at a fixed latency. It is one flat block,
+``monohull``, with sixteen 256x64 SRAMs. The core clock ``clk`` runs at 160 MHz at the slow corner
+and the block accepts one shot every 32 cycles (5.0 MHz). The number of veto groups ``NUM_GROUPS``
+sets the size, from 3 to 8, and we plan for 6.
+
+This document describes how we build the block. What is seen at the ports and registers is given in
+the interface specification, and we refer to it by section rather than repeat it.
+
+Overview and data flow
+----------------------
+
+Records arrive on four AXI4-Stream inputs on the receiver clock ``rx_clk``. Each input has a
+``record_ingress`` unit that checks the framing and writes every packet as one entry of its
+asynchronous FIFO. An entry holds the packet's kind, its header beat and its second beat, so a packet
+always crosses to ``clk`` whole. Input 0 also carries configuration packets. On the ``clk`` side the
+write crossbar hands them to ``config_port``, which drives a register bus to every unit and puts read
+answers into the readback FIFO. ``readback_egress`` sends them out on ``rx_clk``.
+
+The write crossbar takes the records from the four FIFOs and tests each one against the queue of open
+shots, with the outcomes listed in the interface specification, section Records. It arbitrates round
+robin per bank and sends an accepted record to the bank controller of its source, which writes it into
+its SRAM at address ``pulse_id[7:0]``. A record that cannot be written yet stays at the head of its
+FIFO and stalls only its own input.
+
+The shot controller queues the pulse IDs announced on the timing input and closes the oldest open
+shot when it falls due, with closes at least 32 cycles apart. A close reads the same address in all
+sixteen banks and clears it. The source select gives each veto group its two chosen sources. Each
+group forms the deviation from its running mean, scores it with the host-loaded Cholesky factor,
+compares the score with its threshold and then updates its mean and covariance. ``veto_output``
+collects the verdicts of all groups with the pulse ID into the veto word at a fixed cycle.
+
+As an example, take shot 0x12345 with ``DEADLINE`` 8. It falls due when pulse 0x1234D is announced.
+Its close reads address 0x45 of every bank, and an entry there counts as present when its present bit
+is set and its tag equals bits [10:8] of the pulse ID, which is 3.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 7 55 20
+
+   * - Unit
+     - Count
+     - Function
+     - Cells, planned
+   * - ``record_ingress``
+     - 4
+     - AXI4-Stream slave, framing check, one FIFO entry per packet, rejected packets counted
+     - 500 each
+   * - ``async_fifo``
+     - 5
+     - Eight entries with Gray pointers. Four of 130 bits from ``rx_clk`` to ``clk``, one of 128 bits
+       from ``clk`` to ``rx_clk`` for readback
+     - 2,000 each
+   * - ``config_port``
+     - 1
+     - Decodes configuration packets, drives the register bus, queues read answers
+     - 2,000
+   * - ``write_crossbar``
+     - 1
+     - Membership and window test against the shot queue, late test, round-robin arbitration per bank,
+       one write lane per channel
+     - 3,000
+   * - ``bank_controller``
+     - 16
+     - Record write, close read and clearing write, sweep, capture registers and tag compare at the
+       SRAM pins
+     - 600 each
+   * - ``shot_controller``
+     - 1
+     - Timing input, queue of 32 open shots, deadline, close spacing, closing notice, idle point
+     - 1,500
+   * - ``source_select``
+     - 1
+     - Takes the 976-bit read bus and gives each group two sources of 61 bits
+     - 6,000
+   * - ``veto_group``
+     - 6
+     - Mean, covariance, active and shadow configuration, four pipelined 16x16 multipliers, score
+       accumulator, threshold compare
+     - 15,000 each
+   * - ``veto_output``
+     - 1
+     - Veto word at a fixed cycle
+     - 500
+   * - ``status_registers``
+     - 1
+     - ``ID``, ``DEADLINE``, ``STATUS`` and the counters
+     - 1,000
+   * - wrappers
+     -
+     - ``clock_gate``, ``synchronizer``, ``reset_synchronizer``, ``bank_sram``
+     -
+
+The table comes to about 126,000 cells at six groups and about 81,000 at three. We count the FIFOs on
+their own because their storage alone is 5,184 flops (four times 8 x 130 and 8 x 128). The registers
+come to about 28,500, of which about 4,500 are on ``rx_clk``. These are planned figures, and the first
+synthesis replaces them with measured ones.
+
+Pipeline of a shot
+------------------
+
+We number a shot's cycles from the ``tim_valid`` cycle that makes it due (port cycle 0). The close is
+close cycle 0 and falls in port cycle 2 when the shot does not wait.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - Port cycle
+     - Close cycle
+     - Step
+   * - 0
+     -
+     - ``tim_valid`` at the port announces the pulse ID that makes shot P due
+   * - 1
+     -
+     - Due test on the registered pulse ID (last announced at least P + ``DEADLINE``). The close is
+       decided and the write crossbar gets the closing notice
+   * - 2
+     - 0
+     - Close strobe. The address P[7:0] goes to every bank from flops
+   * - 3
+     - 1
+     - SRAM read, 5.2 ns clock to data at the slow corner, on the early SRAM clock
+   * - 4
+     - 2
+     - Entry captured in registers at the DOUT pins, with no logic in between
+   * - 5
+     - 3
+     - Tag compare and present flag. The bank controller's 61-bit output is registered at the macro
+       block's west face
+   * - 6
+     - 4
+     - Source select registered at each group, ``src_valid`` high
+   * - 7
+     - 5
+     - Deviation d = x - floor(m / 256), 16 bits signed
+   * - 8 to 28
+     - 6 to 26
+     - Operand selection, the 36 products L(i,j) d\ :sub:`i`, y = L\ :sup:`T` d shifted and saturated,
+       the eight squares into the accumulator, threshold compare. The split of these cycles is set by
+       the RTL
+   * - 29
+     - 27
+     - Verdict registered (``verdict_veto_q``), close cycle 4 + ``GROUP_LATENCY`` (23)
+   * - 30
+     - 28
+     - Veto word registered at the output, ``veto_valid`` high
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Planned
+     - Measured
+   * - ``VETO_LATENCY``, port cycle of ``veto_valid``
+     - 30, at most 32
+     - not yet measured
+   * - Shot interval at full rate
+     - 32
+     - not yet measured
+
+The workload run of the testbench prints the measured latency and interval, and they go into this
+table. ``VETO_LATENCY`` is the same for every group count, because the groups run in parallel and the
+veto word waits for the fixed cycle.
+
+A close starts in the cycle in which its shot falls due, unless the previous close is less than 32
+cycles old. At one announcement every 32 cycles or slower no close waits, so the veto word follows the
+deadline by a constant count. After a jump in pulse ID the shots that fall due together close 32 cycles
+apart, as the interface specification, section Shots, states. The first cycle in which the last close
+is at least 32 cycles old is the group's idle point, where commits, enables and freezes take effect.
+
+After the squares the same four multipliers compute the 36 products d\ :sub:`i` d\ :sub:`j` of the
+covariance update. The mean update is a shift and an add. So each group issues 80 products (36 + 8 + 36)
+in 20 of every 32 cycles. Every multiplier has at least two internal stages, and the operand selection
+from the 36 stored entries is a registered stage of its own. The score accumulator adds one product per
+cycle to itself, so its 32-bit adder is the one feedback path that cannot be pipelined. Every narrowed
+value saturates at the 16-bit limits, so that a large deviation cannot wrap to a small score.
+
+Records and the close can meet. The crossbar tests a record after arbitration, a fixed number of cycles
+before the bank write. From the closing notice on it counts the shot as closed, and the notice comes
+early enough that every record which passed its test before is in the bank before close cycle 1 reads
+it. The test-to-write distance is set by the RTL, and the notice must lead close cycle 1 by at least
+that distance. A record dropped as late at the test raises ``record_late`` for one cycle.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 12 18 44
+
+   * - Clock
+     - Functional
+     - Shift
+     - Uncertainty, setup and hold
+     - Clocks
+   * - ``clk``
+     - 160 MHz
+     - 25 MHz
+     - 0.1875 ns, 0.05 ns
+     - The 16 SRAMs, every unit from the record FIFOs' read sides to the readback FIFO's write side,
+       and that FIFO's storage
+   * - ``rx_clk``
+     - 125 MHz
+     - 25 MHz
+     - 0.24 ns, 0.05 ns
+     - ``record_ingress``, the record FIFOs' storage and write sides, the readback FIFO's read side,
+       ``readback_egress``
+
+The two clocks are asynchronous. Data crosses between them only through the five FIFOs, and the only
+other crossings are the carried resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 12 20 20
+
+   * - FIFO
+     - Width
+     - Depth
+     - Write clock
+     - Read clock
+   * - ``u_rec_fifo0`` to ``u_rec_fifo3``
+     - 130
+     - 8
+     - ``rx_clk``
+     - ``clk``
+   * - ``u_rbk_fifo``
+     - 128
+     - 8
+     - ``clk``
+     - ``rx_clk``
+
+Each FIFO is first-word fall-through. Its storage is clocked by the write clock and read directly by
+the read side once the write pointer has crossed. Both pointers cross in Gray code through synchronizers
+of three stages. The paths from a Gray pointer or a storage word into the other clock are bounded to one
+``clk`` period (6.25 ns) instead of being timed, and have no hold relation. With that bound the pointer
+bits arrive within one write-clock period of each other, so a synchronizer sees at most one bit
+changing, and a storage word has settled long before the pointer that covers it has passed the three
+stages.
+
+Each reset asserts asynchronously and is released through a two-stage reset synchronizer in its own
+domain (``u_rst_sync`` for ``rst_n``, ``u_rx_rst_sync`` for ``rx_rst_n``). Each reset is also carried
+into the other domain, where a two-stage synchronizer asserts and releases it on that domain's clock
+edges, so that no register changes between the edges of its own clock. Every FIFO side is reset by its
+own domain's reset together with the reset carried from the other side. The pointers cross through one
+stage more than the carried reset, so a side is already in reset when the cleared pointer of the other
+side arrives, and both sides leave reset with equal pointers. ``record_ingress`` holds ``recN_tready``
+low while the carried core reset is asserted, and the FIFO's write side shows full while it is in
+reset, so no input accepts a transfer while either side of its FIFO is in reset. ``readback_egress`` is
+reset only by ``rx_rst_n``, so an answer that is being sent finishes. What each reset alone does, and
+its minimum length, are given in the interface specification, section Resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Behaviour
+   * - func
+     - 0
+     - 0
+     - Normal operation
+   * - shift
+     - 1
+     - 1
+     - Every flop shifts at 25 MHz on both clocks. Every clock gate is open, and every reset
+       synchronizer, own or carried, passes its pin
+
+Each veto group has clock gates (``sg13g2_slgcp_1`` behind the wrapper ``clock_gate``) in front of its
+datapath, its mean registers, its covariance registers and its active L registers. The datapath gate
+is closed while the group is disabled. The other three open only in their update or write cycles. The
+test enable of every gate is ``scan_en``. The shadow, active set, control and commit registers and the
+mean, covariance and L gates themselves are outside the datapath gate, so writes and commits work in a
+disabled group.
+
+Memories
+--------
+
+Each bank is one ``RM_IHPSG13_1P_256x64_c2_bm_bist``, a single-port SRAM of 256 words of 64 bits,
+784.48 x 118.78 um (0.0932 mm2), behind the wrapper ``bank_sram``. Bank n holds source n. The bit
+mask is tied high, since we write only whole words, ``A_DLY`` is tied high, and the BIST inputs are
+tied low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Entry bits
+     - Content
+   * - ``[63]``
+     - Present
+   * - ``[62:60]``
+     - ``pulse_id[10:8]`` of the record
+   * - ``[59:0]``
+     - Features 0 to 3, feature n in ``[15n+14:15n]`` as on the record's second beat
+
+The address is ``pulse_id[7:0]``. An all-zero entry is absent, which is why the entry has a present bit
+rather than a fourth tag bit. The crossbar writes only records for announced, open shots that are at
+most 255 pulses after the oldest open shot, so the only entry that can be at an address is that of the
+one open shot with that address. The tag compare at the close is a second check, and an entry with the
+wrong tag counts as absent.
+
+Every close reads its address in close cycle 1 and then writes zeros there, which clears the entry. A
+record for the shot 256 pulses later becomes writable only when the closing shot leaves the queue, and
+the bank controller must order its write after the clearing write. After ``rst_n`` is released, every
+bank writes zeros to all 256 addresses, which takes 256 cycles. No record is written and no shot closes
+before this sweep ends. The close read, the clearing write and the sweep take priority over record
+writes, and the crossbar waits for a free cycle of the bank.
+
+The write lane of a channel carries one record per cycle to any of its four banks. We size it for the
+sustained rate of 16 records per 32 cycles, not for four writes in one cycle, because the input FIFOs
+absorb bursts.
+
+Floorplan
+---------
+
+The outline is an L, a box of about 1.3:1 with its northeast quarter notched out for the event-link
+decoder. The core keeps a margin of about 10 um inside the outline and is filled to 62% at RTL freeze.
+
+The SRAMs form one macro block in the southeast quarter, under the notch, against the south and east
+edges of the core. It has two columns of eight strips with an 80 um gap between the columns. The strips
+are placed only R0 or MX, so that the horizontal Metal5 straps of the grid cross their upright Metal4
+supply pins and the Metal5 over them runs east and west with the data. They are mirrored in pairs. The
+lower strip of a pair is MX with its pins on top, the upper one is R0 with its pins below, and both face
+a shared channel of 70 um (70.22 um once the strips sit on rows). Each of the four channels runs across
+both columns, holds the four bank controllers of its row and opens westward. The block is 1,649.92 x
+1,237.66 um and stays at least 40 um below the notch's south edge, where the veto pins and their buffers
+sit. Each strip has a placement halo of 4 um.
+
+The western half holds the logic in the order of the data flow. The four ingress units, their FIFOs,
+the configuration port and the readback FIFO stand along the west edge beside their pins. The write
+crossbar sits east of them. The source select stands at the macro block's west face, and the six groups
+surround it in the southwest and northwest quarters. The shot controller and ``veto_output`` sit at
+the inner corner of the notch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 12 44
+
+   * - Ports
+     - Edge
+     - Layer
+     - Place
+   * - ``rec0_*`` to ``rec3_*``, ``rbk_*``, ``rx_clk``, ``rx_rst_n``
+     - West
+     - Metal3
+     - Five equal stretches, from north ``rec0``, ``rec1``, readback with ``rx_clk`` and ``rx_rst_n``,
+       ``rec2``, ``rec3``
+   * - ``clk``, ``rst_n``, ``tim_*``
+     - Notch, west inner edge
+     - Metal3
+     - Within 255 um above the inner corner, ``clk`` nearest to it
+   * - ``veto_*``
+     - Notch, south inner edge
+     - Metal2
+     - Within 150 um east of the inner corner
+   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - South, western half
+     - Metal2
+     - Spread over the edge, ``scan_in`` and ``scan_out`` of each chain side by side
+
+The power grid uses Metal5 (horizontal) and TopMetal1 (vertical). Each strip gets Metal5 straps across
+it. In the strip's own frame most of its VDD pins cover only the lower 39 um, its VDDARRAY pins the upper
+73 um and its VSS pins the full height, so each strip needs straps of both rails over both parts. The straps
+over one strip may take at most 60 of its 282 Metal5 tracks, which the routing budget below assumes.
+The block's supply pins are its TopMetal1 straps, and TopMetal2 is left to the chip. Signals route on
+Metal1 to Metal5. Static drop stays under 3% of the supply on each rail.
+
+Derived sizes and margins
+-------------------------
+
+SRAM clock lead
+^^^^^^^^^^^^^^^
+
+The SRAM inputs need a long hold time at the slow corner, while the read takes 5.2 ns of the 6.25 ns
+period. We meet both by clocking the SRAMs early. Their clock pins sit on a branch of the tree of their
+own, which reaches them earlier than the bank controllers' registers by a time we call the lead. The
+lead adds to the hold margin of every SRAM input and to the time of the read path, and it takes time
+from the path into the SRAM inputs.
+
+We read the kit's Liberty tables of the SRAM at a clock slew of 0.15 ns and a data slew of 0.06 ns at
+the slow corner (1.08 V, 125 C), and 0.08 ns and 0.025 ns at the fast corner. These are the slews of a
+clock tree leaf with few loads and of a scan flop placed beside the pin. Hold grows with the clock slew
+and shrinks with the data slew, so these values sit on the unfavourable side. Each figure is the larger
+of the rise and fall tables. The kit has no SRAM model at -40 C, so at the fast corner we pair the
+SRAM's 1.32 V, -55 C tables with the standard cells' 1.32 V, -40 C tables.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - SRAM pin, ns
+     - Hold, slow
+     - Setup, slow
+     - Hold, fast
+     - Setup, fast
+   * - ``A_ADDR``
+     - 0.933
+     - -0.642
+     - 0.383
+     - -0.213
+   * - ``A_DIN``
+     - 1.044
+     - -0.786
+     - 0.407
+     - -0.247
+   * - ``A_MEN``
+     - 0.460
+     - 0.399
+     - 0.223
+     - 0.174
+   * - ``A_WEN``
+     - 0.460
+     - 0.393
+     - 0.221
+     - 0.170
+   * - ``A_REN``
+     - 0.495
+     - 0.076
+     - 0.233
+     - 0.052
+   * - Clock to ``A_DOUT``, max and min
+     - 5.223
+     - 5.096
+     - 1.909
+     - 1.869
+
+The setup figures are read at a data slew of 0.10 ns at slow and 0.04 ns at fast. The launching flops
+are ``sg13g2_sdfrbpq_1`` with about 6 fF of load. Their clock to Q is at least 0.344 ns at slow and
+0.141 ns at fast. We take no wire delay on the short hop to the pins. The on-chip variation of 5% acts
+on the two clock branches below the point where they part. We estimate those branches at 1.6 ns and
+0.5 ns at slow and half that at fast, which costs 0.105 ns and 0.056 ns. We keep 0.1 ns of margin for
+the spread of the built tree. A lead at slow becomes about 0.53 times as long at fast, which is the
+ratio of the kit's buffer delays at the two corners.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Lower bound from SRAM input hold, ns
+     - Slow
+     - Fast
+   * - Hold of the worst pin (``A_DIN``)
+     - 1.044
+     - 0.407
+   * - Hold uncertainty
+     - 0.050
+     - 0.050
+   * - Variation on the clock branches
+     - 0.105
+     - 0.056
+   * - Margin
+     - 0.100
+     - 0.100
+   * - Less clock to Q of the launching flop, early by 5%
+     - -0.327
+     - -0.134
+   * - Lead needed at that corner
+     - 0.972
+     - 0.479
+   * - The same as a lead at slow
+     - 0.97
+     - 0.90
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 48
+
+   * - Upper bound, ns
+     - Arithmetic
+   * - Path into the SRAM inputs at slow
+     - 6.25 - (1.05 x 0.403 + 0.492 + 0.1875 + 0.105) gives a lead of at most 5.04
+   * - Read path at slow, clock to DOUT and capture setup
+     - 1.05 x 5.223 + 0.325 + 0.1875 + 0.105 = 6.10, which fits 6.25 ns plus any lead
+   * - DOUT hold at the capture flops at fast
+     - 0.95 x 1.869 + 0.092 - 0.05 - 0.056 gives at most 1.76 at fast, or 3.3 at slow
+
+The lead therefore lies between 0.97 and 3.3 ns at slow. We build it at 1.1 ns. That leaves 0.13 ns at
+slow and 0.10 ns at fast above the bound, on top of the 0.1 ns margin. The read path then has 1.25 ns
+of slack. It would fit even without the lead, by 0.15 ns. In the path into the SRAM inputs, 0.492 ns is
+the setup of ``A_MEN`` at the fastest clock slew, and 0.403 ns is the flop's clock to Q at 12 fF. The
+capture flops at the DOUT pins have a setup of 0.325 ns at slow and a hold of -0.092 ns at fast. The
+branch delays are estimates until the clock tree is built. The hold report after clock tree synthesis
+lists every SRAM pin at both corners and decides.
+
+Routing tracks
+^^^^^^^^^^^^^^
+
+Inside a column Metal1 to Metal4 are blocked over the strips, so a wire that starts in a channel can
+reach the Metal5 over a strip only where vertical layers are free, in the column gap or west of the
+block. We therefore budget each cut on its own. The pitches come from the kit's technology LEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 12 56
+
+   * - Layer
+     - Direction
+     - Pitch, um
+     - Use
+   * - Metal1
+     - Horizontal
+     - 0.42
+     - Cell pins and rails
+   * - Metal2
+     - Vertical
+     - 0.48
+     - Gap and local hops
+   * - Metal3
+     - Horizontal
+     - 0.42
+     - Channels
+   * - Metal4
+     - Vertical
+     - 0.48
+     - Gap and local hops
+   * - Metal5
+     - Horizontal
+     - 0.42
+     - Channels, over the strips, grid straps
+   * - TopMetal1
+     - Vertical
+     - 3.28
+     - Grid
+   * - TopMetal2
+     - Horizontal
+     - 4.00
+     - Chip
+
+We count 70% of the tracks as usable, which leaves room for the pin access of the channel cells, the
+grid and the router's layer adjustment. Over a strip there are no cells, so there we count every Metal5
+track that the straps leave. Per channel the demand is four banks of 61 read bits (60 features and
+present), one write lane of about 77 wires (64 bits of entry, 8 of address and the bank enables) and
+about 20 control lines. The east pair's read bits leave the channel in the gap and continue west on the
+Metal5 over the west column's strip beside the channel. The write lane and the control lines run the
+full length of the channel.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 12 12 16 10
+
+   * - Cut
+     - Tracks
+     - Total
+     - Usable
+     - Demand
+     - Use
+   * - Channel, west or east segment
+     - 70.22 / 0.42 = 167 on Metal3 and Metal5
+     - 334
+     - 233
+     - 122 + 77 + 20 = 219
+     - 94%
+   * - Column gap, across
+     - 80 / 0.48 = 166 on Metal2 and Metal4
+     - 332
+     - 232
+     - 122
+     - 53%
+   * - Metal5 over one west strip
+     - 118.78 / 0.42 = 282, less 60 for straps
+     - 222
+     - 222
+     - 122
+     - 55%
+   * - Channel, with every bank's bits inside
+     - as above
+     - 334
+     - 233
+     - 244 + 77 + 20 = 341
+     - 146%
+
+The last row shows why the east pair's traffic must climb in the gap. Each strip borders exactly one
+channel, so no strip carries the traffic of two. The channel cuts stay under their usable supply but
+with only 6% to spare, so the floorplan is accepted only when global route shows no overflow. If it
+does not fit, the fallback is interleaved rows of strips with the logic between them.
+
+Outline
+^^^^^^^
+
+The requirements' 3.4 mm2 of instances cannot hold about 25,000 scan flops of 63.5 um2 beside 1.49 mm2
+of SRAM, so we plan from about 3.9 mm2. Two rules must both hold. The L-shaped core is filled to 62%,
+and half the box height is at least the macro block's height plus the 40 um clearance and the core
+margin. Half the box width must also hold the block's width and the margin, so that the block stays
+east of the notch's inner corner. The floorplan script sizes the box from the measured instance area by
+these rules and makes the box taller and narrower at the same area where the block needs it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 26 24
+
+   * - Figure
+     - Planned
+     - Measured
+   * - Instance area
+     - 3.9 mm2
+     - not yet measured
+   * - L-shaped core at 62%
+     - 6.29 mm2
+     - not yet measured
+   * - Box from the area alone at 1.3:1
+     - 3.34 x 2.57 mm
+     -
+   * - Core margin, on sites and rows
+     - 10.08 um and 11.34 um
+     -
+   * - Half height needed, 1,237.66 + 40 + 11.34
+     - 1,289.0 um
+     -
+   * - Half width needed, 1,649.92 + 10.08
+     - 1,660.0 um
+     -
+   * - Box
+     - 3,320.64 x 2,585.52 um (1.28:1)
+     - not yet measured
+   * - L-shaped core and its utilization
+     - 6.31 mm2, 61.8%
+     - not yet measured
+
+At 3.9 mm2 the macro block, not the utilization, sets the box. Above about 3.94 mm2 the utilization sets
+it. With the 28,500 registers of the unit plan the instance area comes nearer to 4.1 mm2, which gives a
+box of about 3.42 x 2.63 mm at 62%. The outline is fixed from the first synthesis at RTL freeze.
+
+Core clock budget
+^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item, slow corner
+     - ns
+   * - Period
+     - 6.250
+   * - Setup uncertainty (3%)
+     - -0.188
+   * - On-chip variation, 5% of about 6 ns of clock and data path
+     - -0.300
+   * - Clock to Q of a plain flop
+     - -0.350
+   * - Setup of a plain flop
+     - -0.210
+   * - Scan flop over a plain flop
+     - -0.180
+   * - Left for logic and wire in one stage
+     - 5.02
+
+A gate level with its wire takes about 0.25 ns at the slow corner, so a stage holds about 20 levels. The
+longest stages we expect are the score accumulator's 32-bit add with its feedback (about 4.3 ns), the
+16-to-1 source select and the 36-to-1 operand select (about 3 ns each) and the read bus from the far
+column to the west face (about 2.2 ns). A 16x16 multiply takes more than a period, so each multiplier
+has at least two internal stages.
+
+Scan, spares and the metal-only respin
+--------------------------------------
+
+Every flop is a scan flop. The flops are swapped for their scan twins after the floorplan and stitched
+by location after a first global placement into 16 chains of near-equal length. No chain mixes ``clk``
+and ``rx_clk``, and no chain ends on the first stage of a synchronizer. The scan ports stand in the RTL,
+with ``scan_out`` driven low, and stitching rewires them.
+
+Spare cells make up at least 1% of the instances. They are placed as one cluster of each type on a grid
+of at most 150 um over every row, channels included, and the grid is made finer if that is needed to
+reach 1% of the final instance count. Their inputs are tied to a constant.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Type
+     - Cell
+   * - NAND2, NOR2, inverter
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``
+   * - Mux, AND-OR
+     - ``sg13g2_mux2_1``, ``sg13g2_a21o_1``
+   * - Scan flop
+     - ``sg13g2_sdfrbpq_1``
+
+The spare flops are placed before clock tree synthesis, on the ungated group and bank clocks and never
+behind a covariance, mean or L gate, so that the tree gives each of them a leaf within the fanout limit
+of 8. They are stitched into the chains. The spare-cell map records each spare's place, clock leaf and
+chain.
+
+Revision A0 tapes out without the two changes of revision B0. Each change uses at most 30 spare gates,
+and no cell is added, moved or resized.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 44 18
+
+   * - Change
+     - Function
+     - Connection
+     - Spare gates
+   * - 1
+     - A group vetoes on overflow of its score accumulator
+     - ``overflow_held_q`` ORed into the input of ``verdict_veto_q``, one ``sg13g2_a21o_1`` per group
+       with A1 and A2 joined
+     - 6, and 8 at most
+   * - 2
+     - Sticky late-record flag in ``STATUS[16]``
+     - ``record_late`` ORed into the input of ``late_flag_q``
+     - 1, and spare inverters where the wire needs buffers
+
+A0 prepares both changes. The held carry-out ``overflow_held_q`` is a register in every group and
+already sets ``STATUS.OVERFLOW``. ``late_flag_q`` is a real register that is reset to 0, cleared by a
+write of 1, never set, and already read back as ``STATUS[16]``. Synthesis keeps the four names
+``overflow_held_q``, ``verdict_veto_q``, ``late_flag_q`` and ``record_late``. Change 1 must leave a
+disabled group's bits at 0, so the RTL either clears ``overflow_held_q`` while the group is disabled or
+applies the disabled zero after ``verdict_veto_q``. We count both changes on the trial netlist of the
+first synthesis.
+
+The respin is a script on the A0 database, with the RTL change as a patch that make applies to a copy.
+It has its own sign-off configuration with the same limits and a table of the frozen design. The Active,
+poly, implant and contact layers stay exactly as in A0, which an empty XOR of those layers against A0
+shows. The B0 netlist is proved equivalent to the changed RTL and signed off again against the same
+targets.
