@@ -148,8 +148,9 @@ is taken in exactly one of these ways:
        whose close has been decided, and a pulse ID that the timing input passed over without
        announcing it
 
-Records are held, never dropped, from reset until the bank sweep has ended and the first shot has been
-announced. A held record stalls its own input only. Records of one link are expected in pulse order,
+A shot stays open until its close is decided, also while it waits for a close slot, and the oldest open
+shot is the oldest one whose close has not yet read the banks. Records are held, never dropped, from
+reset until the bank sweep has ended and the first shot has been announced. A held record stalls its own input only. Records of one link are expected in pulse order,
 so a held record never delays a record that must be in time for an earlier shot.
 
 A record and the close of its shot can meet. The test is made after arbitration, a fixed number of
@@ -169,12 +170,17 @@ Each announced pulse ID is queued as an open shot. The queue holds 32 shots.
 
    * - Case at the timing input
      - Outcome
+   * - First announcement after reset
+     - Queued as an open shot, whatever its pulse ID
    * - Pulse ID greater than the last announced one, queue not full
      - Queued as an open shot. A jump forward of any size is allowed
    * - Pulse ID equal to or less than the last announced one
-     - Ignored and counted in ``TIMING_ORDER``
+     - Ignored and counted in ``TIMING_ORDER``, whether the queue is full or not
    * - Queue full
-     - Ignored and counted in ``TIMING_OVERRUN``. That shot gets no veto word
+     - Ignored and counted in ``TIMING_OVERRUN``. That shot gets no veto word. Whether an announcement
+       in the cycle of a close finds the entry that the close frees is free
+
+An ignored announcement does not change the last announced pulse ID.
 
 The oldest open shot P falls due when the last announced pulse ID is at least P + ``DEADLINE``. A shot
 that falls due closes at once, unless the previous close is less than 32 cycles old or the bank sweep
@@ -187,7 +193,8 @@ The close of a shot reads the entry of every source, scores the shot in every en
 the entries. The veto word of the shot leaves ``VETO_LATENCY`` cycles after the ``tim_valid`` cycle that
 made it due, plus 32 cycles for every close that it waited. ``VETO_LATENCY`` is a constant of the design,
 at most 32, and is the same for every shot, every ``NUM_GROUPS`` and every announcement rate up to one
-shot per 32 cycles.
+shot per 32 cycles. A write that lowers ``DEADLINE`` can make shots due without an announcement. They
+close from the write on, 32 cycles apart, and their veto words then have no fixed latency.
 
 Veto word
 ---------
@@ -245,7 +252,7 @@ Apart from rounding and saturation, the score is the squared length of L\ :sup:`
 factors. As an example, P = [[1, 1], [1, 2]] on x0 and x1 has
 L(0,0) = 1, L(1,0) = 1 and L(1,1) = 1. With s = 0, d = (0, 1) gives y = (1, 1) and score 2, and
 d = (1, 0) gives y = (1, 0) and score 1. The overflow bit is held for the shot and sets the group's
-bit of ``STATUS.OVERFLOW`` when both sources are present. In revision A0 it does not change the veto.
+bit of ``STATUS.OVERFLOW`` when both sources are present, whether the group is frozen or not. In revision A0 it does not change the veto.
 
 After the score, and only when both sources are present and the group's freeze is off, the statistics
 take the shot:
@@ -276,7 +283,8 @@ that cycle and every later shot use the new set, and every earlier shot uses the
 ``CONTROL.ENABLE`` and ``CONTROL.FREEZE`` also take effect at the next idle point, so one shot is never
 scored half enabled or half frozen.
 
-Shadow, active set, control and commit registers work whether the group is enabled or not. A group
+Both selects of a group may name the same source. Shadow, active set, control and commit registers
+work whether the group is enabled or not. A group
 can therefore be disabled, loaded, committed and enabled again in that order. Mean and covariance
 writes also work in a disabled group.
 
@@ -284,8 +292,8 @@ Registers
 ---------
 
 Registers are written and read with configuration packets on input 0. A write of a 64-bit value takes
-effect within 8 cycles of its arrival at the clk side of the input FIFO. Fields wider than a register
-are ignored on write and zero on read. A read of an unmapped address answers 0, and a write to it is
+effect within 8 cycles of its arrival at the clk side of the input FIFO. Bits beyond a register's
+fields are ignored on write and read as zero. Writes to read-only registers and fields are ignored. A read of an unmapped address answers 0, and a write to it is
 ignored. A write never stalls input 0. A read whose answer finds the readback queue full is dropped
 and counted in ``READ_DROPS``, so input 0 is never held back by the readback output.
 
@@ -309,7 +317,7 @@ Global registers:
      - ``DEADLINE``
      - RW
      - 8
-     - ``[4:0]`` deadline in pulses, 1 to 31. A value of 0 acts as 1
+     - ``[4:0]`` deadline in pulses, 1 to 31. A value of 0 acts as 1 and reads back as 0
    * - 0x0002
      - ``STATUS``
      - R, W1C
@@ -400,7 +408,7 @@ Group registers, at 0x1000 + 0x100 g for group g (g below ``NUM_GROUPS``):
      - ``COV_k`` (k = 0 to 35)
      - RW
      - 0
-     - ``[31:0]`` C element k in the triangle order above, 32 bits signed
+     - ``[31:0]`` C element k in the triangle order above, 32 bits two's complement, with zeros above
 
 Shadow registers read back the shadow. A host write to ``MEAN_i`` or ``COV_k`` in the cycle in which the
 shot's update writes the same register wins over the update. To load or read the statistics as one set,
