@@ -1,0 +1,164 @@
+# Monohull-SVC build. Tool commands and their recipes are in tools/tools.mk.
+
+.DELETE_ON_ERROR:
+.PHONY: all synth cells equiv FORCE
+
+TOP := monohull
+RESETS := rst_n rx_rst_n
+THREADS ?= 8
+
+# NUM_GROUPS=N overrides the RTL's default number of veto groups
+NUM_GROUPS ?=
+PARAMETERS := $(if $(NUM_GROUPS),NUM_GROUPS=$(NUM_GROUPS))
+
+# Kit views at the slow corner
+PDK_ROOT ?= /opt/pdk
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM := RM_IHPSG13_1P_256x64_c2_bm_bist
+STDCELL_SLOW_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_SLOW_LIB := $(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
+TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+STDCELL_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+SRAM_LEF := $(KIT)/sg13g2_sram/lef/$(SRAM).lef
+
+# Packages first, since the sources form one compilation unit
+RTL_ALL := $(sort $(wildcard rtl/*.sv))
+RTL := $(filter %_pkg.sv,$(RTL_ALL)) $(filter-out %_pkg.sv,$(RTL_ALL))
+FUNC_SDC := constraints/func.sdc constraints/common.tcl
+
+comma := ,
+space := $(subst ,, )
+
+include tools/tools.mk
+
+all: synth
+
+# Content stamps
+# A stage depends on its stamp, which holds the hashes of its input files and the text of its
+# settings. The stamp is rewritten only when that content changes, so touching a file or checking it
+# out again does not rerun the stage, and any edit or change of setting does.
+# $(call stamp,FILES,SETTINGS)
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); printf '%s\n' '$(subst ','\'',$(2))'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+# Synthesis
+SYNTH_DIR := build/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+SYNTH_INPUTS := $(RTL) $(FUNC_SDC) tools/synth.tcl
+SYNTH_COMMAND = $(call synthesize,$(TOP),$(SYNTH_DIR),$(firstword $(FUNC_SDC)),$(RTL),$(PARAMETERS),$(RESETS))
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_DIR)/inputs.sha: FORCE
+	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_COMMAND))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
+	$(SYNTH_COMMAND)
+	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
+
+# Cells by unit
+CELL_TABLE := $(SYNTH_DIR)/cells.txt
+
+cells: $(CELL_TABLE)
+	@cat $<
+
+$(SYNTH_DIR)/cells.sha: FORCE | $(SYNTH_NETLIST)
+	$(call stamp,$(SYNTH_NETLIST) scripts/cell_count.py,$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIB))
+
+$(CELL_TABLE): $(SYNTH_DIR)/cells.sha
+	python3 scripts/cell_count.py --top $(TOP) --lib $(STDCELL_SLOW_LIB) --macro-lib $(SRAM_SLOW_LIB) \
+	  --netlist $(SYNTH_NETLIST) -o $@
+
+# Equivalence of the synthesized netlist with the RTL
+BUILD_ROOT := $(realpath build)
+EQUIV_DIR := build/equiv
+EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_RESULT := $(EQUIV_DIR)/equivalence.json
+
+equiv: $(EQUIV_RESULT)
+
+$(EQUIV_DIR)/inputs.sha: FORCE | $(EQUIV_NETLIST)
+	$(call stamp,$(RTL) $(EQUIV_NETLIST),$(PARAMETERS) $(value reference) $(value prove))
+
+$(EQUIV_RESULT): $(EQUIV_DIR)/inputs.sha
+	$(call reference,$(TOP),$(EQUIV_DIR),$(RTL),$(PARAMETERS))
+	$(call prove,$(TOP),$(BUILD_ROOT),$(EQUIV_DIR:build/%=%)/job.yaml,$(EQUIV_DIR:build/%=%)/reference.v,$(EQUIV_NETLIST:build/%=%),$(SYNTH_DIR:build/%=%)/stages)
+
+FORCE:
+
+# Layout
+# Each stage reads the database of the one before and writes its own, with a DEF for the open tools,
+# under LAYOUT_DIR. Its stamp holds the hashes of its scripts and input files and the text of its
+# settings, so a stage reruns only when one of them changes.
+.PHONY: floorplan scan pdn place grt report pictures floorplan-check
+
+LAYOUT_DIR ?= build/flow
+LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
+LAYOUT_SDC ?= $(FUNC_SDC)
+OPENROAD ?= openroad
+LAYOUT_ENV = FLOW_RESULTS=$(LAYOUT_DIR) FLOW_THREADS=$(THREADS) FLOW_NETLIST=$(LAYOUT_NETLIST) \
+  FLOW_SDC=$(firstword $(LAYOUT_SDC))
+
+# $(call layout_stage,STAGE,SCRIPT,INPUTS)
+define layout_stage
+$(LAYOUT_DIR)/$(1).sha: FORCE $(3)
+	$$(call stamp,flow/setup.tcl $(2) $(3),$$(LAYOUT_ENV))
+
+$(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).sha
+	$$(LAYOUT_ENV) $$(call pnr,$(2),$(LAYOUT_DIR)/$(1).log)
+endef
+
+$(eval $(call layout_stage,1_floorplan,flow/floorplan.tcl,$(LAYOUT_NETLIST) $(LAYOUT_SDC)))
+$(eval $(call layout_stage,2_pins,flow/pins.tcl,$(LAYOUT_DIR)/1_floorplan.odb))
+$(eval $(call layout_stage,3_scan,flow/scan.tcl,$(LAYOUT_DIR)/2_pins.odb))
+$(eval $(call layout_stage,4_pdn,flow/pdn.tcl,$(LAYOUT_DIR)/3_scan.odb))
+$(eval $(call layout_stage,5_place,flow/place.tcl,$(LAYOUT_DIR)/4_pdn.odb $(LAYOUT_SDC)))
+$(eval $(call layout_stage,6_stitch,flow/stitch.tcl,$(LAYOUT_DIR)/5_place.odb))
+$(eval $(call layout_stage,7_grt,flow/grt.tcl,$(LAYOUT_DIR)/6_stitch.odb $(LAYOUT_SDC)))
+
+floorplan: $(LAYOUT_DIR)/2_pins.odb
+scan: $(LAYOUT_DIR)/3_scan.odb
+pdn: $(LAYOUT_DIR)/4_pdn.odb
+place: $(LAYOUT_DIR)/6_stitch.odb
+grt: $(LAYOUT_DIR)/7_grt.odb
+
+# Placed timing at the slow corner
+report: $(LAYOUT_DIR)/report_place.txt
+	@cat $<
+
+$(LAYOUT_DIR)/report.sha: FORCE $(LAYOUT_DIR)/6_stitch.odb $(LAYOUT_SDC)
+	$(call stamp,flow/setup.tcl flow/report.tcl $(LAYOUT_DIR)/6_stitch.odb $(LAYOUT_SDC),$(LAYOUT_ENV))
+
+$(LAYOUT_DIR)/report_place.txt: $(LAYOUT_DIR)/report.sha
+	$(LAYOUT_ENV) $(call pnr,flow/report.tcl,$(LAYOUT_DIR)/report.log)
+
+# Pictures of the placed layout and of the global route's congestion
+pictures: $(LAYOUT_DIR)/congestion.png
+
+$(LAYOUT_DIR)/pictures.sha: FORCE $(LAYOUT_DIR)/7_grt.odb
+	$(call stamp,flow/setup.tcl flow/pictures.tcl $(LAYOUT_DIR)/7_grt.def $(LAYOUT_DIR)/7_grt_congestion.map,$(LAYOUT_ENV))
+
+$(LAYOUT_DIR)/congestion.png: $(LAYOUT_DIR)/pictures.sha
+	QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) $(OPENROAD) -no_init -exit flow/pictures.tcl > $(LAYOUT_DIR)/pictures.log 2>&1 \
+	  || { tail -n 30 $(LAYOUT_DIR)/pictures.log; exit 1; }
+	@grep "^picture:" $(LAYOUT_DIR)/pictures.log
+
+# Floorplan targets on the placed layout
+floorplan-check: $(LAYOUT_DIR)/floorplan_check.txt
+	@cat $<
+
+FLOORPLAN_CHECK_INPUTS := scripts/floorplan_check.tcl $(wildcard flow/*.tcl) $(LAYOUT_DIR)/6_stitch.def \
+  $(LAYOUT_DIR)/7_grt.guide $(LAYOUT_DIR)/7_grt_congestion.map
+
+$(LAYOUT_DIR)/floorplan_check.sha: FORCE $(LAYOUT_DIR)/7_grt.odb
+	$(call stamp,$(FLOORPLAN_CHECK_INPUTS),)
+
+$(LAYOUT_DIR)/floorplan_check.txt: $(LAYOUT_DIR)/floorplan_check.sha
+	CHECK_DEF=$(LAYOUT_DIR)/6_stitch.def CHECK_GUIDE=$(LAYOUT_DIR)/7_grt.guide \
+	  CHECK_MAP=$(LAYOUT_DIR)/7_grt_congestion.map CHECK_FLOW=flow \
+	  $(OPENROAD) -no_init -exit scripts/floorplan_check.tcl > $@.log 2>&1 \
+	  || { grep -E "^(PASS|FAIL)|^floorplan check" $@.log; exit 1; }
+	grep -E "^(PASS|FAIL)|^floorplan check" $@.log > $@

@@ -1,0 +1,25 @@
+# Functional mode
+
+# Clocks
+create_clock -name clk -period 6.25 [get_ports clk]
+set_clock_uncertainty -setup 0.1875 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+create_clock -name rx_clk -period 8.0 [get_ports rx_clk]
+set_clock_uncertainty -setup 0.24 [get_clocks rx_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks rx_clk]
+
+# Test mode is off, so the reset synchronizers drive the resets.
+set_case_analysis 0 [get_ports test_mode]
+# Scan enable is low, so flops take functional data and clock gates follow their enables.
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname [info script]] common.tcl]
+
+# Scan ports
+# The scan ports carry no functional data. With scan_en low no flop selects its scan input, and nothing samples
+# scan_out, so we bound both like the asynchronous inputs. Shift mode times them against the clocks.
+set_max_delay $crossing_delay -ignore_clock_latency -from [get_ports scan_in[*]]
+set_max_delay $crossing_delay -ignore_clock_latency -to [get_ports scan_out[*]]
+# scan_in has no clock in this mode, hence no hold relation.
+set_false_path -hold -from [get_ports scan_in[*]]

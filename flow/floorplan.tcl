@@ -1,0 +1,182 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+read_verilog $::env(FLOW_NETLIST)
+link_design monohull
+read_sdc $::env(FLOW_SDC)
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc snap_up {value grid} {
+  return [expr {ceil($value / $grid - 1e-6) * $grid}]
+}
+
+proc snap_down {value grid} {
+  return [expr {floor($value / $grid + 1e-6) * $grid}]
+}
+
+# Instance area
+# Flops are counted at the size of their scan twins, which replace them before placement.
+set instance_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] eq $sram_master} {
+    lappend macros [list [$inst getName] $inst]
+  }
+  set twin [scan_master $master]
+  if {$twin ne ""} {
+    set master $twin
+  }
+  set instance_area [expr {$instance_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set macros [lsort -dictionary -index 0 $macros]
+if {[llength $macros] != 16} {
+  error "expected 16 instances of $sram_master, found [llength $macros]"
+}
+
+# Site grid
+foreach lib [$db getLibs] {
+  set site [$lib findSite CoreSite]
+  if {$site ne "NULL"} {
+    break
+  }
+}
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+
+# Macro block
+# Each pair is a lower strip flipped (MX) with its pins on top and an upper strip
+# upright (R0) with its pins below, so both face the channel between them. The
+# strips snap to the rows, which leaves a sliver between pairs that the halo closes.
+set sram [$db findMaster $sram_master]
+set strip_width [expr {double([$sram getWidth]) / $dbu}]
+set strip_height [expr {double([$sram getHeight]) / $dbu}]
+set channel 70.0
+set column_gap 80.0
+set notch_clearance 40.0
+set halo 4.0
+set upper_offset [snap_up [expr {$strip_height + $channel}] $row_height]
+set pair_pitch [expr {$upper_offset + [snap_up $strip_height $row_height]}]
+set block_height [expr {3 * $pair_pitch + $upper_offset + $strip_height}]
+set block_width [expr {2 * $strip_width + $column_gap + 2 * $site_width}]
+
+# Outline
+# The die is a box of width over height $aspect with its northeast quarter notched
+# out. Its area comes from the instances at the target utilization of the L-shaped
+# core. Half the height must hold the macro block, its clearance below the notch
+# and the south margin; where it does not, the box is made taller and narrower at
+# the same area. The width never leaves the block west of the notch.
+set utilization 0.62
+set aspect 1.3
+set margin 10.0
+set margin_x [snap_up $margin $site_width]
+set margin_y [snap_up $margin $row_height]
+set core_l_area [expr {$instance_area / $utilization}]
+set b [expr {2 * $aspect * $margin_y + 2 * $margin_x}]
+set c [expr {4 * $margin_x * $margin_y - $core_l_area}]
+set height [expr {($b + sqrt($b * $b - 3 * $aspect * $c)) / (1.5 * $aspect)}]
+set width [expr {$aspect * $height}]
+set height_min [expr {2 * ($margin_y + $block_height + $notch_clearance)}]
+if {$height < $height_min} {
+  set height $height_min
+  set width [expr {($core_l_area + 2 * $margin_x * ($height - 2 * $margin_y)) / (0.75 * $height - 2 * $margin_y)}]
+}
+set width_min [expr {2 * ($margin_x + $block_width)}]
+if {$width < $width_min} {
+  set width $width_min
+}
+set width [snap_up $width [expr {2 * $site_width}]]
+set height [snap_up $height [expr {2 * $row_height}]]
+set notch_x [expr {$width / 2}]
+set notch_y [expr {$height / 2}]
+
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0  $width 0  $width $notch_y  $notch_x $notch_y  $notch_x $height  0 $height] \
+  -core_area [list $margin_x $margin_y \
+                   [expr {$width - $margin_x}] $margin_y \
+                   [expr {$width - $margin_x}] [expr {$notch_y - $margin_y}] \
+                   [expr {$notch_x - $margin_x}] [expr {$notch_y - $margin_y}] \
+                   [expr {$notch_x - $margin_x}] [expr {$height - $margin_y}] \
+                   $margin_x [expr {$height - $margin_y}]]
+
+set core_l_area [expr {($width - 2 * $margin_x) * ($height - 2 * $margin_y) - $notch_x * $notch_y}]
+puts [format "floorplan: instances %.0f um2, die %.2f x %.2f um, L-shaped core %.0f um2, utilization %.1f%%" \
+  $instance_area $width $height $core_l_area [expr {100 * $instance_area / $core_l_area}]]
+puts [format "floorplan: half height %.2f um, needed %.2f um (block %.2f, clearance %.0f, margin %.2f)" \
+  $notch_y [expr {$height_min / 2}] $block_height $notch_clearance $margin_y]
+
+# Tracks
+# The kit's own pitches miss the cell pins, so Metal1 to Metal5 get the cells' grid.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_pitch 0.48 -x_offset 0 -y_pitch 0.42 -y_offset 0
+}
+make_tracks TopMetal1
+set_routing_layers -signal Metal1-Metal5
+
+# Macro placement
+set east_x [snap_down [expr {$width - $margin_x - $strip_width}] $site_width]
+set west_x [snap_down [expr {$east_x - $column_gap - $strip_width}] $site_width]
+set index 0
+foreach entry $macros {
+  set pair [expr {$index / 4}]
+  set x [expr {($index / 2) % 2 ? $east_x : $west_x}]
+  set y [expr {$margin_y + $pair * $pair_pitch}]
+  set orientation MX
+  if {$index % 2} {
+    set y [expr {$y + $upper_offset}]
+    set orientation R0
+  }
+  place_macro -macro_name [lindex $entry 0] -location [list $x $y] -orientation $orientation -exact
+  [lindex $entry 1] setPlacementStatus FIRM
+  incr index
+}
+set block_top [expr {$margin_y + $block_height}]
+puts [format "floorplan: macro block x %.2f to %.2f, y %.2f to %.2f, %.2f um below the notch" \
+  $west_x [expr {$east_x + $strip_width}] $margin_y $block_top [expr {$notch_y - $block_top}]]
+
+# Macro halos
+cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# Channel mouths
+# Each channel's read bus leaves the block westward on Metal3 and Metal5 into the
+# source select. A soft blockage keeps the first 50 um west of each mouth free of
+# cells, so that these wires can spread out before they meet the rows.
+set mouth 50.0
+for {set pair 0} {$pair < 4} {incr pair} {
+  set bottom [expr {$margin_y + $pair * $pair_pitch + $strip_height}]
+  set top [expr {$margin_y + $pair * $pair_pitch + $upper_offset}]
+  set blockage [odb::dbBlockage_create $block [expr {round(($west_x - $halo - $mouth) * $dbu)}] \
+    [expr {round($bottom * $dbu)}] [expr {round(($west_x - $halo) * $dbu)}] [expr {round($top * $dbu)}]]
+  $blockage setSoft
+}
+
+# Source select at the block's west face
+# The read bus of all sixteen banks ends in the source select, so its cells are held
+# to a band along the macro block's west face, as tall as the block and wide enough
+# for them at half density. Left free, they drift north of the block and draw the
+# east column's read bus up the column gap instead of west over the strips.
+set select_area 0.0
+set select_cells {}
+foreach inst [$block getInsts] {
+  if {[string match u_source_select/* [$inst getName]]} {
+    lappend select_cells $inst
+    set master [$inst getMaster]
+    set select_area [expr {$select_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+}
+set band_east [expr {$west_x - $halo}]
+set band_west [snap_down [expr {$band_east - $select_area / 0.5 / $block_height}] $site_width]
+set region [odb::dbRegion_create $block source_select]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {round($band_west * $dbu)}] [expr {round($margin_y * $dbu)}] \
+  [expr {round($band_east * $dbu)}] [expr {round($block_top * $dbu)}]
+set group [odb::dbGroup_create $region source_select]
+foreach inst $select_cells {
+  $group addInst $inst
+}
+puts [format "floorplan: %d source select cells, %.0f um2, in x %.2f to %.2f" \
+  [llength $select_cells] $select_area $band_west $band_east]
+
+write_stage 1_floorplan

@@ -1,0 +1,135 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $results/4_pdn.odb
+read_sdc $::env(FLOW_SDC)
+
+# Wire estimates from the kit's layer values
+set_wire_rc -signal -layer Metal3
+set_wire_rc -clock -layer Metal4
+set_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
+
+# Density target
+# The cells' average share of the free rows plus ten points. A flat target would
+# spread the logic away from the pins and the macro block's west face, and a high
+# one packs the channel mouths, where the read bus already needs every track.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + double([$box dx]) * [$box dy] / $dbu / $dbu}]
+}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+}
+set density [expr {min(0.9, $cell_area / $row_area + 0.10)}]
+puts [format "place: cells %.0f um2 in rows of %.0f um2, density target %.2f" $cell_area $row_area $density]
+
+# Reset trees
+# The placer's timing repair rebuilds the reset nets, whose recovery paths reach
+# every flop, a little on each pass and leaves chains of sixty buffers to the far
+# banks. They stay as synthesis wrote them until the electrical repair below
+# builds their trees.
+proc reset_tree {net} {
+  global tree_nets
+  if {[dict exists $tree_nets $net]} {
+    return
+  }
+  dict set tree_nets $net 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm getIoType] eq "OUTPUT" && [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+      reset_tree [[$inst findITerm A] getNet]
+    }
+  }
+}
+set tree_nets [dict create]
+foreach inst [$block getInsts] {
+  set reset [$inst findITerm RESET_B]
+  if {$reset ne "NULL" && [$reset getNet] ne "NULL"} {
+    reset_tree [$reset getNet]
+  }
+}
+foreach net [dict keys $tree_nets] {
+  $net setDoNotTouch 1
+}
+
+# Global placement
+global_placement -timing_driven -density $density
+foreach net [dict keys $tree_nets] {
+  $net setDoNotTouch 0
+}
+
+# Buffer chains
+# On other nets the same repair strings its buffers into chains, a dozen long on
+# wide selects, at 0.1 to 0.3 ns a step. Every buffer of a chain of three or more
+# is taken out, and the electrical repair below builds those nets as trees.
+proc placement_buffer {inst} {
+  return [expr {[string match *rebuffer* [$inst getName]] && [string match sg13g2_buf_* [[$inst getMaster] getName]]}]
+}
+
+proc chain_depth {inst} {
+  global feeder
+  set depth 0
+  while {[dict exists $feeder $inst]} {
+    set inst [dict get $feeder $inst]
+    incr depth
+  }
+  return $depth
+}
+set feeder [dict create]
+set placed_buffers {}
+foreach inst [$block getInsts] {
+  if {![placement_buffer $inst]} {
+    continue
+  }
+  set input [[$inst findITerm A] getNet]
+  if {$input eq "NULL"} {
+    continue
+  }
+  lappend placed_buffers $inst
+  foreach iterm [$input getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT" && [placement_buffer [$iterm getInst]]} {
+      dict set feeder $inst [$iterm getInst]
+    }
+  }
+}
+set chained [dict create]
+foreach inst $placed_buffers {
+  if {[chain_depth $inst] >= 2} {
+    for {set link $inst} {$link ne ""} {set link [expr {[dict exists $feeder $link] ? [dict get $feeder $link] : ""}]} {
+      dict set chained $link 1
+    }
+  }
+}
+set removed 0
+foreach inst [dict keys $chained] {
+  set output [[$inst findITerm X] getNet]
+  set input [[$inst findITerm A] getNet]
+  if {$output eq "NULL" || $input eq "NULL" || [llength [$output getBTerms]]} {
+    continue
+  }
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  incr removed
+}
+puts "place: $removed of [llength $placed_buffers] placement buffers taken out of chains"
+
+# Electrical repair and legal sites
+estimate_parasitics -placement
+repair_design
+global_connect
+detailed_placement
+check_placement
+
+write_stage 5_place
