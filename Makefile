@@ -30,6 +30,7 @@ comma := ,
 space := $(subst ,, )
 
 include tools/tools.mk
+include tb/tb.mk
 
 all: synth
 
@@ -162,3 +163,8 @@ $(LAYOUT_DIR)/floorplan_check.txt: $(LAYOUT_DIR)/floorplan_check.sha
 	  $(OPENROAD) -no_init -exit scripts/floorplan_check.tcl > $@.log 2>&1 \
 	  || { grep -E "^(PASS|FAIL)|^floorplan check" $@.log; exit 1; }
 	grep -E "^(PASS|FAIL)|^floorplan check" $@.log > $@
+
+# Continuous integration: every step, with a closing count of passed and failed steps
+.PHONY: ci
+ci:
+	scripts/ci.sh

@@ -1,0 +1,41 @@
+#!/usr/bin/env bash
+# Every CI step from a clean checkout; prints one line per step and a closing count
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+mkdir -p build/ci
+
+step() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    printf 'PASS  %-18s %5d s\n' "$name" $((SECONDS - start))
+  else
+    failed=$((failed + 1))
+    printf 'FAIL  %-18s %5d s  (%s)\n' "$name" $((SECONDS - start)) "$log"
+    tail -n 25 "$log" | sed 's/^/      /'
+  fi
+}
+
+# Function
+step model python3 -m pytest -q tests/test_model.py
+step function signoff run signoff/monohull.toml --only lock,design,bench --out build/signoff/ci_function
+step bench-four-state make bench-four-state
+
+# Synthesis and equivalence
+step synthesis make synth cells
+step equivalence make equiv
+
+# Layout at full size
+step layout make grt report pictures
+step floorplan make floorplan-check
+step placed-slack python3 scripts/placed_check.py build/flow/report_place.txt
+step early signoff run signoff/monohull.toml --early build/flow/6_stitch.def --out build/signoff/ci_early
+
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
