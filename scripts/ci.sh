@@ -29,6 +29,7 @@ step bench-four-state make bench-four-state
 
 # Synthesis and equivalence
 step synthesis make synth cells
+step eco-points python3 scripts/eco_points.py build/synth/monohull.v --groups 3
 step equivalence make equiv
 
 # Layout at full size
