@@ -14,7 +14,7 @@ from monohull_model import (COMMIT, CONTROL, COV_BASE, DEADLINE, ID, L_BASE, L_W
                             THRESHOLD, TIMING_ORDER, TIMING_OVERRUN, group_address, pack_factor_word,
                             pack_features, setup_value, triangle_index)
 
-NUM_GROUPS = 6
+NUM_GROUPS = 3
 
 CASE_NAMES = ("workload", "absent", "reload", "saturation", "jump", "config")
 READ_CYCLES = 40
@@ -23,9 +23,10 @@ END_CYCLES = 2000
 
 
 class Case:
-    def __init__(self, name, revision):
+    def __init__(self, name, revision, num_groups):
         self.name = name
-        self.model = mm.MonohullModel(NUM_GROUPS, revision)
+        self.num_groups = num_groups
+        self.model = mm.MonohullModel(num_groups, revision)
         self.operations = []
         self.reads = 0
         self.writes = 0
@@ -64,11 +65,16 @@ class Case:
             raise RuntimeError(self.name + " ends with held records")
         self.operations.append((mm.OP_END << 56, 0))
 
+    def group_address(self, group, offset):
+        if not 0 <= group < self.num_groups:
+            raise ValueError("%s: there is no group %d among %d" % (self.name, group, self.num_groups))
+        return group_address(group, offset)
+
     def group_write(self, group, offset, value):
-        self.write(group_address(group, offset), value)
+        self.write(self.group_address(group, offset), value)
 
     def group_read(self, group, offset):
-        return self.read(group_address(group, offset))
+        return self.read(self.group_address(group, offset))
 
     def load_set(self, group, factor, threshold, setup):
         shadow = self.model.groups[group].shadow_factor
@@ -282,10 +288,15 @@ class Traffic:
 
 
 # workload
-WORKLOAD_PAIRS = ((0, 5), (1, 9), (6, 14), (10, 3), (12, 13), (15, 7))
-WORKLOAD_UPDATE_SHIFTS = (6, 7, 5, 8, 6, 7)
-WORKLOAD_QUANTILE_OFFSETS = (-0.02, 0.01, 0.0, 0.02, -0.01, 0.015)
+WORKLOAD_PAIRS = ((0, 5), (1, 9), (6, 14), (10, 3), (12, 13), (15, 7), (2, 11), (4, 8))
+WORKLOAD_UPDATE_SHIFTS = (6, 7, 5, 8, 6, 7, 5, 8)
+WORKLOAD_QUANTILE_OFFSETS = (-0.02, 0.01, 0.0, 0.02, -0.01, 0.015, 0.005, -0.015)
 WORKLOAD_TARGET_RATE = 0.25
+WORKLOAD_GAPS = [32] * 300 + [35, 36] * 75
+
+
+def used_sources(pairs):
+    return sorted(set(source for pair in pairs for source in pair))
 
 
 def workload_sources():
@@ -293,14 +304,14 @@ def workload_sources():
     return [Source(rng) for _ in range(16)]
 
 
-def build_workload(revision, thresholds):
-    case = Case("workload", revision)
+def build_workload(revision, num_groups, thresholds):
+    case = Case("workload", revision, num_groups)
     sources = workload_sources()
     rng = random.Random(0x4D48_0002)
     case.wait(300)
     case.read(ID)
     case.read(DEADLINE)
-    for group, (source_a, source_b) in enumerate(WORKLOAD_PAIRS):
+    for group, (source_a, source_b) in enumerate(WORKLOAD_PAIRS[:num_groups]):
         factor, shift = precision_factor(group_covariance(sources[source_a], sources[source_b]))
         setup = setup_value(source_a, source_b, shift, WORKLOAD_UPDATE_SHIFTS[group])
         mean = sources[source_a].scaled_mean() + sources[source_b].scaled_mean()
@@ -308,8 +319,7 @@ def build_workload(revision, thresholds):
 
     traffic = Traffic(case, rng, sources)
     pulse_id = 0x0001_2345_0011
-    gaps = [32] * 300 + [35, 36] * 75
-    for index, gap in enumerate(gaps):
+    for index, gap in enumerate(WORKLOAD_GAPS):
         traffic.send(pulse_id, 0 if index == 0 else gap)
         pulse_id += 1
     traffic.flush_deferred()
@@ -323,9 +333,9 @@ def build_workload(revision, thresholds):
         case.group_read(0, MEAN_BASE + index)
     for k in (0, 1, 2, 20, 35):
         case.group_read(0, COV_BASE + k)
-    case.group_read(3, MEAN_BASE + 5)
-    case.group_read(3, COV_BASE + 27)
-    case.group_read(5, COV_BASE + 9)
+    case.group_read(num_groups - 1, MEAN_BASE + 5)
+    case.group_read(num_groups - 1, COV_BASE + 27)
+    case.group_read(1, COV_BASE + 9)
     case.group_read(2, CONTROL)
     case.end()
     return case
@@ -341,37 +351,40 @@ def any_veto_rate(closes, thresholds):
     return vetoed / len(closes)
 
 
-def workload(revision):
-    calibration = build_workload(revision, [MASK32] * NUM_GROUPS)
-    scores = [group_scores(calibration.model, group) for group in range(NUM_GROUPS)]
+def workload(revision, num_groups):
+    calibration = build_workload(revision, num_groups, [MASK32] * num_groups)
+    scores = [group_scores(calibration.model, group) for group in range(num_groups)]
     best = None
     for step in range(41):
         base = 0.78 + 0.005 * step
-        thresholds = [quantile(scores[group], base + WORKLOAD_QUANTILE_OFFSETS[group]) for group in range(NUM_GROUPS)]
+        thresholds = [quantile(scores[group], base + WORKLOAD_QUANTILE_OFFSETS[group]) for group in range(num_groups)]
         rate = any_veto_rate(calibration.model.closes, thresholds)
         if best is None or abs(rate - WORKLOAD_TARGET_RATE) < abs(best[0] - WORKLOAD_TARGET_RATE):
             best = (rate, thresholds)
-    return build_workload(revision, best[1])
+    return build_workload(revision, num_groups, best[1])
 
 
-def veto_rates(words):
+def veto_rates(words, num_groups):
     count = len(words)
     any_veto = sum(1 for word in words if (word >> 48) & 0xFF) / count
-    per_group = [sum(1 for word in words if (word >> (48 + group)) & 1) / count for group in range(NUM_GROUPS)]
-    missing = [sum(1 for word in words if (word >> (56 + group)) & 1) / count for group in range(NUM_GROUPS)]
+    per_group = [sum(1 for word in words if (word >> (48 + group)) & 1) / count for group in range(num_groups)]
+    missing = [sum(1 for word in words if (word >> (56 + group)) & 1) / count for group in range(num_groups)]
     return any_veto, per_group, missing
 
 
 # absent sources
-ABSENT_PAIRS = ((0, 1), (2, 3), (4, 5), (6, 7), (8, 9), (10, 11))
+ABSENT_PAIRS = ((0, 5), (10, 15), (4, 12), (1, 9), (2, 6), (3, 11), (7, 13), (8, 14))
+ABSENT_EARLY_SOURCE = 4
 
 
-def absent(revision):
-    case = Case("absent", revision)
+def absent(revision, num_groups):
+    case = Case("absent", revision, num_groups)
     rng = random.Random(0x4D48_0010)
+    pairs = ABSENT_PAIRS[:num_groups]
+    active = used_sources(pairs)
     case.wait(300)
     # with L at zero every score is 0, so only a missing source vetoes
-    for group, (source_a, source_b) in enumerate(ABSENT_PAIRS):
+    for group, (source_a, source_b) in enumerate(pairs):
         case.group_write(group, SETUP, setup_value(source_a, source_b, 0, 4))
         case.group_write(group, COMMIT, 1)
         case.group_write(group, CONTROL, 1)
@@ -381,7 +394,7 @@ def absent(revision):
 
     # records ahead of the first announcement
     first = 0x0000_0ACE_0600
-    case.record(1, 4, first, features())
+    case.record(ABSENT_EARLY_SOURCE // 4, ABSENT_EARLY_SOURCE, first, features())
     case.record(2, 8, first - 5, features())
     case.record(3, 12, first + 300, features())
 
@@ -395,15 +408,15 @@ def absent(revision):
             else:
                 gap = 32
             case.shot(pulse_id, gap)
-            for source in range(12):
-                if source in missing_sets[k] or (pulse_id == first and source == 4):
+            for source in active:
+                if source in missing_sets[k] or (pulse_id == first and source == ABSENT_EARLY_SOURCE):
                     continue
                 case.record(source // 4, source, pulse_id, features())
 
     # right after reset: sources never written since the sweep
     first_missing = []
     for k in range(16):
-        missing = {1, 6} if k < 4 else set(rng.sample(range(12), rng.randint(1, 3)))
+        missing = {pairs[0][1], pairs[1][0]} if k < 4 else set(rng.sample(active, rng.randint(1, 3)))
         first_missing.append(missing)
     phase(first, 32, first_missing, 0)
 
@@ -411,7 +424,7 @@ def absent(revision):
     for jump in (2048, 4096):
         missing_sets = []
         for k in range(16):
-            present = [source for source in range(12) if source not in first_missing[k]]
+            present = [source for source in active if source not in first_missing[k]]
             missing_sets.append(set(rng.sample(present, rng.randint(1, 3))))
         case.sync()
         phase(first + jump, 64, missing_sets, 32)
@@ -426,6 +439,8 @@ def absent(revision):
 
 # reload of one group in mid-traffic
 RELOAD_GROUP = 2
+RELOAD_SHOTS = 60
+RELOAD_WRITE_START = 16
 RELOAD_OLD_QUANTILE = 0.9
 RELOAD_NEW_QUANTILE = 0.6
 
@@ -438,15 +453,16 @@ def reload_sets():
     return old_factor, old_shift, new_factor, new_shift
 
 
-def build_reload(revision, variant, thresholds):
+def build_reload(revision, num_groups, variant, thresholds):
     """variant: actual (commit in mid-traffic), old (no commit) or new (new set from the start)."""
-    case = Case("reload", revision)
+    case = Case("reload", revision, num_groups)
     sources = workload_sources()
     rng = random.Random(0x4D48_0020)
+    pairs = WORKLOAD_PAIRS[:num_groups]
     old_factor, old_shift, new_factor, new_shift = reload_sets()
     old_threshold, new_threshold = thresholds
     case.wait(300)
-    for group, (source_a, source_b) in enumerate(WORKLOAD_PAIRS):
+    for group, (source_a, source_b) in enumerate(pairs):
         setup = setup_value(source_a, source_b, 0, WORKLOAD_UPDATE_SHIFTS[group])
         mean = sources[source_a].scaled_mean() + sources[source_b].scaled_mean()
         if group == RELOAD_GROUP:
@@ -459,21 +475,22 @@ def build_reload(revision, variant, thresholds):
             threshold = 60000
         case.configure_group(group, factor, threshold, setup | shift << 8, mean)
 
-    source_a, source_b = WORKLOAD_PAIRS[RELOAD_GROUP]
+    source_a, source_b = pairs[RELOAD_GROUP]
     new_setup = setup_value(source_a, source_b, new_shift, WORKLOAD_UPDATE_SHIFTS[RELOAD_GROUP])
     reload_writes = [(L_BASE + word, pack_factor_word(new_factor, word)) for word in range(L_WORDS)]
     reload_writes += [(THRESHOLD, new_threshold), (SETUP, new_setup)]
+    commit_shot = RELOAD_WRITE_START + len(reload_writes)
 
-    traffic = Traffic(case, rng, sources)
+    traffic = Traffic(case, rng, sources, used_sources(pairs))
     pulse_id = 0x0000_7700_00F0
     commit_index = None
-    for index in range(90):
+    for index in range(RELOAD_SHOTS):
         traffic.send(pulse_id, 0 if index == 0 else 32)
         pulse_id += 1
-        if 40 <= index < 40 + len(reload_writes):
-            offset, value = reload_writes[index - 40]
+        if RELOAD_WRITE_START <= index < commit_shot:
+            offset, value = reload_writes[index - RELOAD_WRITE_START]
             case.group_write(RELOAD_GROUP, offset, value)
-        if index == 40 + len(reload_writes):
+        if index == commit_shot:
             commit_index = len(case.model.veto_words)
             if variant != "old":
                 case.group_write(RELOAD_GROUP, COMMIT, 1)
@@ -491,48 +508,77 @@ def build_reload(revision, variant, thresholds):
     return case, commit_index
 
 
-def reload(revision):
-    old_scores = group_scores(build_reload(revision, "old", (MASK32, MASK32))[0].model, RELOAD_GROUP)
-    new_scores = group_scores(build_reload(revision, "new", (MASK32, MASK32))[0].model, RELOAD_GROUP)
-    thresholds = (quantile(old_scores, RELOAD_OLD_QUANTILE), quantile(new_scores, RELOAD_NEW_QUANTILE))
-    actual, commit_index = build_reload(revision, "actual", thresholds)
-    old_words = build_reload(revision, "old", thresholds)[0].model.veto_words
-    new_words = build_reload(revision, "new", thresholds)[0].model.veto_words
+def reload(revision, num_groups):
+    def scores(variant):
+        return group_scores(build_reload(revision, num_groups, variant, (MASK32, MASK32))[0].model, RELOAD_GROUP)
+
+    thresholds = (quantile(scores("old"), RELOAD_OLD_QUANTILE), quantile(scores("new"), RELOAD_NEW_QUANTILE))
+    actual, commit_index = build_reload(revision, num_groups, "actual", thresholds)
+    old_words = build_reload(revision, num_groups, "old", thresholds)[0].model.veto_words
+    new_words = build_reload(revision, num_groups, "new", thresholds)[0].model.veto_words
     words = actual.model.veto_words
     if words != old_words[:commit_index] + new_words[commit_index:]:
         raise RuntimeError("reload: the committed run is not the old set followed by the new set")
+    if old_words[commit_index:] == new_words[commit_index:]:
+        raise RuntimeError("reload: the sets give the same words after the commit")
     return actual, old_words, new_words, commit_index
 
 
 # saturation and overflow
-def saturation(revision):
-    case = Case("saturation", revision)
-    rng = random.Random(0x4D48_0030)
-    case.wait(300)
+SATURATION_SHOTS = 44
+SATURATION_STATUS_CHECKS = (15, 39)
 
-    # group 0: one element saturates (y1 = 64,000)
-    case.configure_group(0, diagonal_factor(8192), 1_000_000_000, setup_value(0, 1, 12, 4), [256 * 200] * 8, 3)
 
-    # group 1: squares reach 2^32 and more
-    case.configure_group(1, diagonal_factor(8192), 1_000_000, setup_value(2, 3, 12, 4), [256 * 30000] * 8, 3)
+class Design:
+    """Group settings for one saturation check, with its designed records and scores by shot index."""
 
-    # group 2: the column sum saturates, not the products
-    factor = [4096] * 36
-    case.configure_group(2, factor, 3_570_000_000, setup_value(4, 5, 12, 3), [256 * 10000] * 8)
+    def __init__(self, factor, threshold, setup, mean, control, records, scores=None, statistics=False):
+        self.factor = factor
+        self.threshold = threshold
+        self.setup = setup
+        self.mean = [mean] * 8
+        self.control = control
+        self.records = records
+        self.scores = scores or {}
+        self.statistics = statistics
 
-    # group 3: the shift rounds toward minus infinity
-    case.configure_group(3, diagonal_factor(1), 0, setup_value(6, 7, 1, 4), [256 * 100] * 8, 3)
+    def sources(self):
+        return {self.setup & 0xF, (self.setup >> 4) & 0xF}
 
-    # group 4: column sums beyond 32 bits before the shift
-    factor = [0] * 36
+
+def saturation_designs():
+    exact_sum = [0] * 36
     for i in range(8):
         for j in range(i + 1):
-            factor[triangle_index(i, j)] = 32767 if i == j else -32768
-    case.configure_group(4, factor, 1_000_000_000, setup_value(8, 9, 15, 5), [256 * 16384] * 8, 3)
+            exact_sum[triangle_index(i, j)] = 32767 if i == j else -32768
+    return (
+        # one element saturates (y1 = 64,000)
+        Design(diagonal_factor(8192), 1_000_000_000, setup_value(0, 1, 12, 4), 256 * 200, 3,
+               {3: {0: [200, 32200, 200, 200], 1: [200] * 4}}, {3: 1_073_676_289}),
+        # squares reach 2^32 and more
+        Design(diagonal_factor(8192), 1_000_000, setup_value(2, 3, 12, 4), 256 * 30000, 3,
+               {6: {2: [0, 0, 0, 0], 3: [30005, 30000, 30000, 30000]}, 9: {2: [0, 0, 0, 0], 3: [0, 0, 0, 0]},
+                12: {2: [32767] * 4}}, {6: 100, 9: 0}),
+        # the column sum saturates, not the products
+        Design([4096] * 36, 3_570_000_000, setup_value(4, 5, 12, 3), 256 * 10000, 1,
+               {15: {4: [14200] * 4, 5: [14200] * 4}}, statistics=True),
+        # the shift rounds toward minus infinity
+        Design(diagonal_factor(1), 0, setup_value(6, 7, 1, 4), 256 * 100, 3,
+               {18: {6: [99, 100, 100, 100]}, 21: {7: [100, 100, 101, 100]}}),
+        # one source twice, saturating at exactly 32,768
+        Design(diagonal_factor(8192), 500_000_000, setup_value(10, 10, 12, 4), 256 * 16383 + 128, 3,
+               {24: {10: [32767] * 4}, 27: {10: [0] * 4}}, {24: 4_294_443_016, 27: 4_293_918_752}),
+        # column sums beyond 32 bits before the shift
+        Design(exact_sum, 1_000_000_000, setup_value(8, 9, 15, 5), 256 * 16384, 3,
+               {30: {8: [32767, 0, 32767, 0], 9: [0, 32767, 0, 32767]}, 33: {8: [32767, 0, 0, 0], 9: [0] * 4}},
+               {33: 1_610_285_061}, statistics=True),
+    )
 
-    # group 5: one source twice, saturating at exactly 32,768
-    case.configure_group(5, diagonal_factor(8192), 500_000_000, setup_value(10, 10, 12, 4), [256 * 16383 + 128] * 8, 3)
 
+def saturation(revision, num_groups):
+    case = Case("saturation", revision, num_groups)
+    rng = random.Random(0x4D48_0030)
+    designs = saturation_designs()
     centers = {0: 200, 1: 200, 2: 30000, 3: 30000, 4: 10000, 5: 10000, 6: 100, 7: 100, 10: 16383}
 
     def normal_features(source):
@@ -542,72 +588,93 @@ def saturation(revision):
             return [16384 + rng.randrange(-8000, 8001) for _ in range(4)]
         return [centers[source] + rng.randrange(-50, 51) for _ in range(4)]
 
-    special = {
-        3: {0: [200, 32200, 200, 200], 1: [200] * 4},
-        6: {2: [0, 0, 0, 0], 3: [30005, 30000, 30000, 30000]},
-        9: {2: [0, 0, 0, 0], 3: [0, 0, 0, 0]},
-        12: {2: [32767] * 4},
-        15: {4: [14200] * 4, 5: [14200] * 4},
-        18: {6: [99, 100, 100, 100]},
-        21: {7: [100, 100, 101, 100]},
-        24: {10: [32767] * 4},
-        27: {10: [0] * 4},
-        30: {8: [32767, 0, 32767, 0], 9: [0, 32767, 0, 32767]},
-        33: {8: [32767, 0, 0, 0], 9: [0] * 4},
-    }
-    sources = (0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10)
+    def close_all(next_pulse_id):
+        case.sync()
+        case.shot(next_pulse_id + 7, 32)
+        case.wait(400)
+        return next_pulse_id + 8
+
+    def read_statistics(turn):
+        for group, design in enumerate(turn):
+            if design.statistics:
+                for index in (0, 7):
+                    case.group_read(group, MEAN_BASE + index)
+                for k in (0, 1, 35):
+                    case.group_read(group, COV_BASE + k)
+
+    # With fewer groups than designs, the designs take turns on the groups, and every shot of a
+    # turn closes before the next turn loads its sets.
+    turns = [designs[start:start + num_groups] for start in range(0, len(designs), num_groups)]
     pulse_id = 0x0000_5A70_0000
+    pulse_of = {}
+    end = 0
+    case.wait(300)
+    for number, turn in enumerate(turns):
+        if number > 0:
+            pulse_id = close_all(pulse_id)
+            read_statistics(turns[number - 1])
+        for group, design in enumerate(turn):
+            case.configure_group(group, design.factor, design.threshold, design.setup, design.mean, design.control)
+        if number > 0:
+            for group in range(len(turn), num_groups):
+                case.group_write(group, CONTROL, 0)
 
-    def shots(first_index, count):
-        for index in range(first_index, first_index + count):
-            case.shot(pulse_id + index, 0 if index == 0 else 32)
+        records = {}
+        for design in turn:
+            for index, chosen in design.records.items():
+                records.setdefault(index, {}).update(chosen)
+        sources = sorted(set().union(*(design.sources() for design in turn)))
+        start = end
+        end = SATURATION_SHOTS if number == len(turns) - 1 else max(records) + 1
+        for index in range(start, end):
+            pulse_of[index] = pulse_id
+            case.shot(pulse_id, 0 if index == 0 else 32)
             for source in sources:
-                features = special.get(index, {}).get(source) or normal_features(source)
-                case.record(source // 4, source, pulse_id + index, features)
+                features = records.get(index, {}).get(source) or normal_features(source)
+                case.record(source // 4, source, pulse_id, features)
+            pulse_id += 1
 
-    shots(0, 16)
-    case.wait(64)
+            # overflow bits, one cleared and then all
+            if index == SATURATION_STATUS_CHECKS[0]:
+                case.wait(64)
+                case.read(STATUS)
+                case.write(STATUS, 1 << (8 + turns[0].index(designs[1])))
+                case.read(STATUS)
+            if index == SATURATION_STATUS_CHECKS[1]:
+                case.wait(64)
+                case.read(STATUS)
+                case.write(STATUS, 0xFF << 8 | 1 << 16)
+                case.read(STATUS)
+
+    close_all(pulse_id)
     case.read(STATUS)
-    case.write(STATUS, 1 << 9)
-    case.read(STATUS)
-    shots(16, 24)
-    case.wait(64)
-    case.read(STATUS)
-    case.write(STATUS, 0xFF << 8 | 1 << 16)
-    case.read(STATUS)
-    shots(40, 4)
-    case.sync()
-    case.shot(pulse_id + 43 + 8, 32)
-    case.wait(400)
-    case.read(STATUS)
-    for group in (2, 4):
-        for index in (0, 7):
-            case.group_read(group, MEAN_BASE + index)
-        for k in (0, 1, 35):
-            case.group_read(group, COV_BASE + k)
+    read_statistics(turns[-1])
     case.read(SHOTS_CLOSED)
     case.end()
 
     # each designed value must show in the model
-    closes = {close["pulse_id"] - pulse_id: close["groups"] for close in case.model.closes}
-    expected = {(3, 0): 1_073_676_289, (6, 1): 100, (9, 1): 0, (24, 5): 4_294_443_016, (27, 5): 4_293_918_752,
-                (33, 4): 1_610_285_061}
-    for (index, group), score in expected.items():
-        if closes[index][group]["score"] != score:
-            raise RuntimeError("saturation: shot %d group %d scores %d" % (index, group, closes[index][group]["score"]))
+    closes = {close["pulse_id"]: close["groups"] for close in case.model.closes}
+    for turn in turns:
+        for group, design in enumerate(turn):
+            for index, score in design.scores.items():
+                found = closes[pulse_of[index]][group]["score"]
+                if found != score:
+                    raise RuntimeError("saturation: shot %d group %d scores %d" % (index, group, found))
     return case
 
 
 # pulse-ID jumps, late and out-of-window records
-JUMP_PAIRS = ((0, 4), (1, 5), (8, 12), (9, 13), (2, 14), (6, 10))
+JUMP_PAIRS = ((0, 9), (1, 5), (8, 12), (4, 13), (2, 14), (6, 10), (3, 7), (11, 15))
 
 
-def jump(revision):
-    case = Case("jump", revision)
+def jump(revision, num_groups):
+    case = Case("jump", revision, num_groups)
     rng = random.Random(0x4D48_0040)
     sources = workload_sources()
+    pairs = JUMP_PAIRS[:num_groups]
+    active = used_sources(pairs)
     case.wait(300)
-    for group, (source_a, source_b) in enumerate(JUMP_PAIRS):
+    for group, (source_a, source_b) in enumerate(pairs):
         factor, shift = precision_factor(group_covariance(sources[source_a], sources[source_b]))
         mean = sources[source_a].scaled_mean() + sources[source_b].scaled_mean()
         case.configure_group(group, factor, 12000, setup_value(source_a, source_b, shift, 5), mean)
@@ -615,7 +682,7 @@ def jump(revision):
     def send(pulse_id, gap, skip=(), moved=None):
         case.shot(pulse_id, gap)
         latent = normal(rng)
-        for source in range(16):
+        for source in active:
             if source in skip:
                 continue
             link = source // 4
@@ -673,8 +740,10 @@ def jump(revision):
 
 
 # register map and group control
-CONFIG_PAIRS = {0: (0, 4), 1: (1, 5), 3: (3, 7), 5: (10, 10)}
-CONFIG_UPDATE_SHIFTS = {0: 2, 1: 3, 3: 3, 5: 4}
+CONFIG_PAIRS = ((0, 4), (1, 5))
+CONFIG_UPDATE_SHIFTS = (2, 3)
+CONFIG_LATE_PAIR = (3, 7)
+CONFIG_LATE_UPDATE_SHIFT = 3
 CONFIG_THRESHOLD = 12000
 CONFIG_NEW_THRESHOLD = 6000
 
@@ -686,17 +755,19 @@ def random_word(rng):
     return rng.getrandbits(64)
 
 
-def config(revision):
-    case = Case("config", revision)
+def config(revision, num_groups):
+    case = Case("config", revision, num_groups)
     rng = random.Random(0x4D48_0050)
     sources = workload_sources()
+    pairs = CONFIG_PAIRS
+    late_group = num_groups - 1
     case.wait(300)
 
     # reset values
     case.read(ID)
     case.read(DEADLINE)
     case.read_counters()
-    for group in (0, NUM_GROUPS - 1):
+    for group in (0, late_group):
         for offset in (L_BASE, L_BASE + 8, THRESHOLD, SETUP, CONTROL, COMMIT, MEAN_BASE + 3, COV_BASE + 35):
             case.group_read(group, offset)
 
@@ -711,13 +782,13 @@ def config(revision):
     case.read(SHOTS_CLOSED)
     case.write(STATUS, (1 << 64) - 1)
     case.read(STATUS)
-    written_unmapped = (0x0003, group_address(0, 0x14), group_address(NUM_GROUPS, 0x00), 0xFFFF)
+    written_unmapped = (0x0003, group_address(0, 0x14), group_address(num_groups, 0x00), 0xFFFF)
     for address in written_unmapped:
         case.write(address, 0xA5A5_5A5A_DEAD_BEEF)
     unmapped = written_unmapped + (0x0004, 0x000F, 0x0016, 0x001C, 0x0020, 0x0FFF,
                                    group_address(0, 0x09), group_address(0, 0x1F), group_address(0, 0x28),
-                                   group_address(0, 0x64), group_address(0, 0xFF), group_address(NUM_GROUPS, 0x12),
-                                   0x1800, 0x2000)
+                                   group_address(0, 0x64), group_address(0, 0xFF), group_address(num_groups, 0x12),
+                                   group_address(8, 0x00), 0x2000)
     for address in unmapped:
         case.read(address)
 
@@ -726,7 +797,7 @@ def config(revision):
     full += [MEAN_BASE + index for index in range(8)] + [COV_BASE + k for k in (0, 1, 2, 17, 34, 35)]
     short = [L_BASE + 8, SETUP, MEAN_BASE + 7, COV_BASE + 35]
     written = []
-    for group in range(NUM_GROUPS):
+    for group in range(num_groups):
         for offset in (full if group == 0 else short):
             value = random_word(rng)
             if offset == CONTROL:
@@ -736,20 +807,19 @@ def config(revision):
     case.group_write(0, COV_BASE, 0xFFFF_FFFF_8000_0001)
     for group, offset in written:
         case.group_read(group, offset)
-    for group in range(NUM_GROUPS):
+    for group in range(num_groups):
         case.group_write(group, CONTROL, 0)
         case.group_read(group, COMMIT)
     case.group_read(0, CONTROL)
 
-    # functional sets
-    for group in (0, 1, 5):
-        source_a, source_b = CONFIG_PAIRS[group]
+    # functional sets in groups 0 and 1, any groups between them and the last one stay disabled
+    for group, (source_a, source_b) in enumerate(pairs):
         factor, shift = precision_factor(group_covariance(sources[source_a], sources[source_b]))
         mean = sources[source_a].scaled_mean() + sources[source_b].scaled_mean()
         setup = setup_value(source_a, source_b, shift, CONFIG_UPDATE_SHIFTS[group])
         case.configure_group(group, factor, CONFIG_THRESHOLD, setup, mean)
 
-    traffic = Traffic(case, rng, sources, range(11))
+    traffic = Traffic(case, rng, sources, used_sources(pairs + (CONFIG_LATE_PAIR,)))
     traffic.missing_probability = 0.0
     traffic.link_drop_probability = 0.0
     traffic.burst_probability = 0.0
@@ -785,11 +855,12 @@ def config(revision):
         raise RuntimeError("config: statistics did not change after the freeze")
 
     # a missing source leaves the statistics
-    shots(6, skip=(1,))
+    missing_source = pairs[1][0]
+    shots(6, skip=(missing_source,))
     case.wait(64)
     kept = statistics(1, (0, 5), (0, 20))
     moving = statistics(0, (0,), ())
-    shots(6, skip=(1,))
+    shots(6, skip=(missing_source,))
     case.wait(64)
     if statistics(1, (0, 5), (0, 20)) != kept:
         raise RuntimeError("config: a missing source changed the statistics")
@@ -797,20 +868,21 @@ def config(revision):
         raise RuntimeError("config: a present shot left the statistics")
 
     # a disabled group is loaded, committed and enabled
-    source_a, source_b = CONFIG_PAIRS[3]
+    source_a, source_b = CONFIG_LATE_PAIR
     factor, shift = precision_factor(group_covariance(sources[source_a], sources[source_b]))
-    case.load_set(3, factor, CONFIG_NEW_THRESHOLD, setup_value(source_a, source_b, shift, CONFIG_UPDATE_SHIFTS[3]))
+    setup = setup_value(source_a, source_b, shift, CONFIG_LATE_UPDATE_SHIFT)
+    case.load_set(late_group, factor, CONFIG_NEW_THRESHOLD, setup)
     for index, value in enumerate(sources[source_a].scaled_mean() + sources[source_b].scaled_mean()):
-        case.group_write(3, MEAN_BASE + index, value)
+        case.group_write(late_group, MEAN_BASE + index, value)
     shots(2)
-    case.group_write(3, COMMIT, 1)
+    case.group_write(late_group, COMMIT, 1)
     shots(2)
-    case.group_write(3, CONTROL, 1)
-    case.group_read(3, CONTROL)
-    case.group_read(3, COMMIT)
+    case.group_write(late_group, CONTROL, 1)
+    case.group_read(late_group, CONTROL)
+    case.group_read(late_group, COMMIT)
     shots(4)
     for _ in range(4):
-        shots(1, skip=(7,))
+        shots(1, skip=(source_b,))
         shots(1)
     traffic.flush_deferred()
 
@@ -835,7 +907,7 @@ def config(revision):
     case.wait(1100)
     case.write(DEADLINE, 8)
     case.read_counters()
-    statistics(3, (0, 7), (0, 35))
+    statistics(late_group, (0, 7), (0, 35))
     case.end()
 
     if case.model.counters[TIMING_OVERRUN] == 0:
@@ -843,25 +915,25 @@ def config(revision):
     return case
 
 
-def generate(directory, revision):
+def generate(directory, revision, num_groups=NUM_GROUPS):
     os.makedirs(directory, exist_ok=True)
     summary = []
     for name in CASE_NAMES:
         if name == "reload":
-            case, old_words, new_words, commit_index = reload(revision)
+            case, old_words, new_words, commit_index = reload(revision, num_groups)
             case.save(directory)
             write_veto_file(os.path.join(directory, "reload.veto.hex"), old_words)
             write_veto_file(os.path.join(directory, "reload.veto_new.hex"), new_words)
             differing = sum(1 for old, new in zip(old_words, new_words) if old != new)
             note = "commit before word %d, %d words differ between the sets" % (commit_index, differing)
         else:
-            case = globals()[name](revision)
+            case = globals()[name](revision, num_groups)
             case.save(directory)
             note = ""
             if name == "workload":
-                any_veto, per_group, missing = veto_rates(case.model.veto_words)
-                note = "words with a veto %.1f%%, per group %s, missing %s" % (
-                    100 * any_veto, " ".join("%.1f" % (100 * rate) for rate in per_group),
+                any_veto, per_group, missing = veto_rates(case.model.veto_words, num_groups)
+                note = "traffic %d cycles, words with a veto %.1f%%, per group %s, missing %s" % (
+                    sum(WORKLOAD_GAPS[1:]), 100 * any_veto, " ".join("%.1f" % (100 * rate) for rate in per_group),
                     " ".join("%.1f" % (100 * rate) for rate in missing))
         summary.append((name, len(case.operations), len(case.model.veto_words), case.cycles(), note))
     return summary
@@ -870,9 +942,13 @@ def generate(directory, revision):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("directory")
-    parser.add_argument("--revision", choices=("A0", "B0"), default="A0")
+    parser.add_argument("--revision", choices=("A0", "B0"), default="A0",
+                        help="B0 writes into the b0 folder of the directory")
     arguments = parser.parse_args()
-    for name, operations, words, cycles, note in generate(arguments.directory, arguments.revision):
+    directory = arguments.directory
+    if arguments.revision == "B0":
+        directory = os.path.join(directory, "b0")
+    for name, operations, words, cycles, note in generate(directory, arguments.revision):
         print("%-10s %6d ops %5d veto words about %6d cycles %s" % (name, operations, words, cycles, note))
 
 

@@ -174,7 +174,7 @@ class Record:
 
 
 class MonohullModel:
-    def __init__(self, num_groups=6, revision="A0"):
+    def __init__(self, num_groups=3, revision="A0"):
         if not 3 <= num_groups <= 8:
             raise ValueError("NUM_GROUPS must lie in 3 to 8")
         if revision not in ("A0", "B0"):

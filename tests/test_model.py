@@ -3,6 +3,7 @@
 import filecmp
 import pathlib
 import random
+import re
 import sys
 
 import pytest
@@ -19,7 +20,7 @@ from monohull_model import (COMMIT, CONTROL, COV_BASE, DEADLINE, ID, L_BASE, LAT
 CENTER = 16384
 
 
-def fresh(revision="A0", num_groups=6):
+def fresh(revision="A0", num_groups=gen_cases.NUM_GROUPS):
     model = mm.MonohullModel(num_groups, revision)
     model.wait(300)
     return model
@@ -501,28 +502,30 @@ def test_veto_word_packing():
 
 
 # registers
-def test_register_map():
-    model = fresh(num_groups=6)
-    assert model.read(ID) == 0x4D48_0006
-    assert fresh(num_groups=3).read(ID) == 0x4D48_0003
+@pytest.mark.parametrize("num_groups", [3, 8])
+def test_register_map(num_groups):
+    model = fresh(num_groups=num_groups)
+    last = num_groups - 1
+    assert model.read(ID) == 0x4D48_0000 | num_groups
     assert model.read(DEADLINE) == 8
     assert model.read(STATUS) == 0x1
     model.write(DEADLINE, 0xFFFF_FFFF_FFFF_FFE5)
     assert model.read(DEADLINE) == 5
     model.write(ID, 0)
-    assert model.read(ID) == 0x4D48_0006
+    assert model.read(ID) == 0x4D48_0000 | num_groups
     model.write(SHOTS_CLOSED, 7)
     assert model.read(SHOTS_CLOSED) == 0
     model.write(STATUS, (1 << 64) - 1)
     assert model.read(STATUS) == 0x1
     for address in (0x0003, 0x000F, 0x0016, 0x001C, 0x0FFF, group_address(0, 0x09), group_address(0, 0x14),
-                    group_address(0, 0x28), group_address(0, 0x64), group_address(6, 0), 0x1800, 0xFFFF):
+                    group_address(0, 0x28), group_address(0, 0x64), group_address(num_groups, 0),
+                    group_address(num_groups, CONTROL), 0x1800, 0xFFFF):
         model.write(address, (1 << 64) - 1)
         assert model.read(address) == 0
-    base = group_address(5, 0)
+    base = group_address(last, 0)
     model.write(base + L_BASE + 8, 0x8000_7FFF_FFFF_0001)
     assert model.read(base + L_BASE + 8) == 0x8000_7FFF_FFFF_0001
-    assert model.groups[5].shadow_factor[32:36] == [1, -1, 32767, -32768]
+    assert model.groups[last].shadow_factor[32:36] == [1, -1, 32767, -32768]
     model.write(base + THRESHOLD, 0xFFFF_FFFF_1234_5678)
     assert model.read(base + THRESHOLD) == 0x1234_5678
     model.write(base + SETUP, 0xFFFF_FFFF_FFFF_ABCD)
@@ -534,8 +537,8 @@ def test_register_map():
     assert model.read(base + MEAN_BASE + 7) == 0x7F_FFFF
     model.write(base + COV_BASE + 35, 0xFFFF_FFFF_8000_0001)
     assert model.read(base + COV_BASE + 35) == 0x8000_0001
-    assert model.groups[5].covariance[35] == -(1 << 31) + 1
-    assert model.read(group_address(4, L_BASE + 8)) == 0
+    assert model.groups[last].covariance[35] == -(1 << 31) + 1
+    assert model.read(group_address(last - 1, L_BASE + 8)) == 0
 
 
 def test_status_announced_bit():
@@ -564,46 +567,148 @@ def test_timing_guards():
 
 
 # generated cases
-def test_generated_cases(tmp_path):
+def check_replay(folder, num_groups, revision):
+    for name in gen_cases.CASE_NAMES:
+        operations = mm.read_operations(folder / (name + ".stim.hex"))
+        assert operations[-1] == (0, 0)
+        model = mm.MonohullModel(num_groups, revision)
+        assert model.run(operations) == [], name
+        words = mm.read_veto_words(folder / (name + ".veto.hex"))
+        assert all(word >> 48 & 0xFF < 1 << num_groups and word >> 56 < 1 << num_groups for word in words), name
+        if name == "reload":
+            new_words = mm.read_veto_words(folder / "reload.veto_new.hex")
+            assert len(model.veto_words) == len(words) == len(new_words)
+            switch = next(index for index, (actual, old) in enumerate(zip(model.veto_words, words)) if actual != old)
+            assert switch > 0
+            assert model.veto_words[switch:] == new_words[switch:]
+        else:
+            assert model.veto_words == words, name
+
+
+@pytest.mark.parametrize("revision", ["A0", "B0"])
+def test_generated_cases(tmp_path, revision):
     first = tmp_path / "first"
     second = tmp_path / "second"
-    gen_cases.generate(str(first), "A0")
-    gen_cases.generate(str(second), "A0")
+    gen_cases.generate(str(first), revision)
+    gen_cases.generate(str(second), revision)
     names = sorted(path.name for path in first.iterdir())
     assert names == sorted(path.name for path in second.iterdir())
     for name in names:
         assert filecmp.cmp(first / name, second / name, shallow=False), name
         for line in (first / name).read_text().splitlines():
             assert len(line) == 16 and int(line, 16) >= 0
+    check_replay(first, gen_cases.NUM_GROUPS, revision)
 
-    for name in gen_cases.CASE_NAMES:
-        operations = mm.read_operations(first / (name + ".stim.hex"))
-        assert operations[-1] == (0, 0)
-        model = mm.MonohullModel(gen_cases.NUM_GROUPS)
-        assert model.run(operations) == []
-        words = mm.read_veto_words(first / (name + ".veto.hex"))
-        if name == "reload":
-            new_words = mm.read_veto_words(first / "reload.veto_new.hex")
-            assert len(model.veto_words) == len(words) == len(new_words)
-            switch = next(index for index, (actual, old) in enumerate(zip(model.veto_words, words)) if actual != old)
-            assert switch > 0
-            assert model.veto_words[switch:] == new_words[switch:]
-        else:
-            assert model.veto_words == words
+
+@pytest.mark.parametrize("num_groups", range(3, 9))
+def test_generator_for_every_group_count(tmp_path, num_groups):
+    gen_cases.generate(str(tmp_path), "A0", num_groups)
+    check_replay(tmp_path, num_groups, "A0")
+    assert workload_findings(mm.read_operations(tmp_path / "workload.stim.hex"),
+                             mm.read_veto_words(tmp_path / "workload.veto.hex"), num_groups) == []
 
 
 @pytest.mark.parametrize("revision, folder", [("A0", "."), ("B0", "b0")])
 def test_committed_cases_are_current(tmp_path, revision, folder):
     committed = ROOT / "tests" / "cases" / folder
     gen_cases.generate(str(tmp_path), revision)
-    for path in tmp_path.iterdir():
-        assert (committed / path.name).exists(), path.name
-        assert filecmp.cmp(path, committed / path.name, shallow=False), path.name
+    generated = sorted(path.name for path in tmp_path.iterdir())
+    assert generated == sorted(path.name for path in committed.glob("*.hex"))
+    for name in generated:
+        assert filecmp.cmp(tmp_path / name, committed / name, shallow=False), name
 
 
-def test_workload_veto_rate():
+def test_cases_match_rtl_default():
+    # the bench cannot override parameters, so the cases must be made for the RTL default
+    source = (ROOT / "rtl" / "monohull.sv").read_text()
+    default = re.findall(r"parameter\s+int\s+NUM_GROUPS\s*=\s*(\d+)", source)
+    assert default == [str(gen_cases.NUM_GROUPS)]
+    identity = 0x4D48_0000 | gen_cases.NUM_GROUPS
+    for name in ("workload", "config"):
+        reads = [value for first, value in mm.read_operations(ROOT / "tests" / "cases" / (name + ".stim.hex"))
+                 if first >> 56 == mm.OP_READ and first & 0xFFFF == ID]
+        assert reads and all(value == identity for value in reads), name
+
+
+def workload_findings(operations, words, num_groups):
+    """Returns what the workload stimulus lacks of its purpose, as a list of messages."""
+    findings = []
+    links = {}
+    recorded = set()
+    gaps = []
+    factors = {}
+    selects = {}
+    for first, second in operations:
+        code = first >> 56
+        if code == mm.OP_RECORD:
+            links.setdefault((first >> 48) & 0xF, set()).add((first >> 52) & 0xF)
+            recorded.add(first & mm.MASK48)
+        elif code == mm.OP_SHOT:
+            gaps.append((first & mm.MASK48, second))
+        elif code == mm.OP_WRITE and group_address(0, 0) <= first & 0xFFFF < group_address(num_groups, 0):
+            group, offset = divmod((first & 0xFFFF) - group_address(0, 0), 0x100)
+            if L_BASE <= offset < L_BASE + 9:
+                for n in range(4):
+                    factors.setdefault(group, [0] * 36)[4 * (offset - L_BASE) + n] = (second >> (16 * n)) & 0xFFFF
+            elif offset == SETUP:
+                selects[group] = (second & 0xF, (second >> 4) & 0xF)
+
+    # records of every source on its own link
+    if sorted(links) != list(range(16)) or any(links[source] != {source // 4} for source in links):
+        findings.append("records do not come from all 16 sources on links 0 to 3")
+
+    # one shot every 32 cycles, then 4.5 MHz
+    traffic = [gap for pulse_id, gap in gaps if pulse_id in recorded][1:]
+    if len(traffic) < 449 or traffic[:299] != [32] * 299:
+        findings.append("fewer than 300 shots at 32 cycles")
+    later = traffic[299:]
+    if not later or any(gap not in (35, 36) for gap in later) or abs(160 / (sum(later) / len(later)) - 4.5) > 0.02:
+        findings.append("the later shots are not at 4.5 MHz")
+    if sum(traffic) > 15000:
+        findings.append("traffic takes %d cycles" % sum(traffic))
+
+    # groups on varied sources with full factors
+    sources = [source for group in range(num_groups) for source in selects.get(group, ())]
+    if len(sources) != 2 * num_groups or len(set(sources)) != len(sources):
+        findings.append("the groups do not select distinct sources")
+    for group in range(num_groups):
+        factor = factors.get(group, [0] * 36)
+        off_diagonal = [factor[triangle_index(i, j)] for i in range(8) for j in range(i)]
+        if not any(off_diagonal):
+            findings.append("group %d has a diagonal factor" % group)
+
+    any_veto, per_group, _ = gen_cases.veto_rates(words, num_groups)
+    if not 0.10 <= any_veto <= 0.30 or not all(0 < rate < 0.3 for rate in per_group):
+        findings.append("veto rate %.3f, per group %s" % (any_veto, per_group))
+    return findings
+
+
+def test_workload_purpose():
+    operations = mm.read_operations(ROOT / "tests" / "cases" / "workload.stim.hex")
     words = mm.read_veto_words(ROOT / "tests" / "cases" / "workload.veto.hex")
-    any_veto, per_group, missing = gen_cases.veto_rates(words)
-    assert 0.10 <= any_veto <= 0.30
-    assert all(0 < rate < 0.3 for rate in per_group)
     assert len(words) >= 450
+    assert workload_findings(operations, words, gen_cases.NUM_GROUPS) == []
+
+
+def test_workload_purpose_check_finds_faults():
+    operations = mm.read_operations(ROOT / "tests" / "cases" / "workload.stim.hex")
+    words = mm.read_veto_words(ROOT / "tests" / "cases" / "workload.veto.hex")
+    groups = gen_cases.NUM_GROUPS
+    diagonal = {triangle_index(i, i) for i in range(8)}
+    diagonal_words = [sum(0xFFFF << (16 * n) for n in range(4) if 4 * word + n in diagonal) for word in range(9)]
+
+    def keep_diagonal(first, second):
+        offset = (first & 0xFFFF) - group_address(1, 0)
+        if first >> 56 == mm.OP_WRITE and 0 <= offset < 9:
+            return first, second & diagonal_words[offset]
+        return first, second
+
+    bad = {
+        "source 15 silent": [op for op in operations if not (op[0] >> 56 == mm.OP_RECORD and op[0] >> 48 & 0xF == 15)],
+        "slower shots": [(first, 40 if first >> 56 == mm.OP_SHOT and second == 32 else second)
+                         for first, second in operations],
+        "diagonal group 1": [keep_diagonal(first, second) for first, second in operations],
+    }
+    for name, changed in bad.items():
+        assert workload_findings(changed, words, groups) != [], name
+    assert workload_findings(operations, [word | 1 << 48 for word in words], groups) != []
