@@ -4,7 +4,7 @@ Monohull-SVC interface
 Monohull-SVC receives per-shot diagnostic records on four AXI4-Stream links, files them by pulse ID,
 and sends one veto word per shot to the detector front ends. This document gives what is seen at the
 ports and registers, fully enough to verify the block from. The top-level module is ``monohull`` with
-one parameter, ``NUM_GROUPS`` (3 to 8, default 6), the number of veto groups.
+one parameter, ``NUM_GROUPS`` (3 to 8, default 3), the number of veto groups.
 
 All values are unsigned unless stated. A field ``[h:l]`` is a bit range of a 64-bit beat or register.
 Cycle counts are core clock (``clk``) cycles unless stated.
@@ -150,7 +150,10 @@ is taken in exactly one of these ways:
 
 A shot stays open until its close is decided, also while it waits for a close slot, and the oldest open
 shot is the oldest one whose close has not yet read the banks. Records are held, never dropped, from
-reset until the bank sweep has ended and the first shot has been announced. A held record stalls its own input only. Records of one link are expected in pulse order,
+reset until the bank sweep has ended and the first shot has been announced. A held record stalls its own input only, and the register writes and reads behind it on input 0 wait
+with it. A record for a shot that fell due during the sweep is tested when that shot closes, and is
+counted as late. Whether a record that reaches the crossbar within 3 cycles of its shot's announcement
+is tested against the new or the previous last announced pulse ID is free. Records of one link are expected in pulse order,
 so a held record never delays a record that must be in time for an earlier shot.
 
 A record and the close of its shot can meet. The test is made after arbitration, a fixed number of
@@ -191,7 +194,9 @@ cycles or slower no close waits.
 
 The close of a shot reads the entry of every source, scores the shot in every enabled group and clears
 the entries. The veto word of the shot leaves ``VETO_LATENCY`` cycles after the ``tim_valid`` cycle that
-made it due, plus 32 cycles for every close that it waited. ``VETO_LATENCY`` is a constant of the design,
+made it due, plus the cycles that its close waited for the previous close to be 32 cycles old. At exactly
+one announcement every 32 cycles a backlog therefore stays, and at 4.5 MHz it drains by about 3.6
+cycles a shot. ``VETO_LATENCY`` is a constant of the design,
 at most 32, and is the same for every shot, every ``NUM_GROUPS`` and every announcement rate up to one
 shot per 32 cycles. A write that lowers ``DEADLINE`` can make shots due without an announcement. They
 close from the write on, 32 cycles apart, and their veto words then have no fixed latency.
@@ -292,7 +297,7 @@ Registers
 ---------
 
 Registers are written and read with configuration packets on input 0. A write of a 64-bit value takes
-effect within 8 cycles of its arrival at the clk side of the input FIFO. Bits beyond a register's
+effect within 8 cycles of reaching the head of the input FIFO on the clk side. Bits beyond a register's
 fields are ignored on write and read as zero. Writes to read-only registers and fields are ignored. A read of an unmapped address answers 0, and a write to it is
 ignored. A write never stalls input 0. A read whose answer finds the readback queue full is dropped
 and counted in ``READ_DROPS``, so input 0 is never held back by the readback output.
@@ -411,7 +416,9 @@ Group registers, at 0x1000 + 0x100 g for group g (g below ``NUM_GROUPS``):
      - ``[31:0]`` C element k in the triangle order above, 32 bits two's complement, with zeros above
 
 Shadow registers read back the shadow. A host write to ``MEAN_i`` or ``COV_k`` in the cycle in which the
-shot's update writes the same register wins over the update. To load or read the statistics as one set,
+shot's update writes the same register wins over the update. An update reads each register up to two
+cycles before it writes it, so a host write that lands in between is overwritten, and one that lands
+earlier in the shot becomes the update's starting value. To load or read the statistics as one set,
 set FREEZE and wait until FREEZE in effect reads 1.
 
 Resets
@@ -419,9 +426,10 @@ Resets
 
 Each reset asserts asynchronously and is released through a two-stage reset synchronizer in its own
 domain. Each reset is also carried into the other domain, where it is synchronized on both edges, so
-no logic ever changes between the edges of its own clock. The FIFO pointers cross through three
-synchronizer stages, one more than the carried resets, so a side is already in reset when a cleared
-pointer from the other side arrives.
+no logic that the other domain reads changes between the edges of that domain's clock. The FIFO
+pointers cross through three synchronizer stages, one more than the carried resets, so a side is
+already in reset when a cleared pointer from the other side arrives. The storage words of a FIFO are
+cleared by the reset of the domain that reads them, because only that domain uses them.
 
 .. list-table::
    :header-rows: 1
@@ -443,7 +451,9 @@ pointer from the other side arrives.
    * - both
      - Both of the above
 
-No ``recN_tready`` is high while either side of its FIFO is in reset. ``rbk_tvalid`` falls only with
+``recN_tready`` is low while the rx side of its FIFO is in reset, which covers ``rx_rst_n`` and the
+carried ``rst_n``. After ``rst_n`` falls it can stay high for up to three ``rx_clk`` edges, until the
+carried reset arrives, and beats taken then are discarded with the FIFO. ``rbk_tvalid`` falls only with
 ``rx_rst_n``. ``tim_valid`` is taken from the third rising edge of ``clk`` after ``rst_n`` rises, when the clk
 domain has left reset, and ignored before. The record sources share ``rx_rst_n`` and start with a header beat after it.
 
