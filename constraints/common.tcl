@@ -1,4 +1,4 @@
-# Port environment, interface budgets and crossings shared by both modes
+# Port environment and crossings shared by both modes
 
 # Environment
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -9,30 +9,6 @@ set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
-
-source /opt/signoff/sdc.tcl
-
-# clk: timing input
-set core [at_mean_arrival clk]
-set_input_delay {*}$core -max 2.2 [get_ports tim_*]
-set_input_delay {*}$core -min 0.0 [get_ports tim_*]
-
-# clk: veto output
-set_output_delay {*}$core -max 2.5 [get_ports veto_*]
-set_output_delay {*}$core -min 0.0 [get_ports veto_*]
-
-# rx_clk: record inputs
-set receiver [at_mean_arrival rx_clk]
-set_input_delay {*}$receiver -max 4.0 [get_ports {rec*_tdata[*] rec*_tvalid rec*_tlast}]
-set_input_delay {*}$receiver -min 0.0 [get_ports {rec*_tdata[*] rec*_tvalid rec*_tlast}]
-set_output_delay {*}$receiver -max 3.6 [get_ports rec*_tready]
-set_output_delay {*}$receiver -min 0.0 [get_ports rec*_tready]
-
-# rx_clk: readback output
-set_output_delay {*}$receiver -max 3.6 [get_ports {rbk_tdata[*] rbk_tvalid rbk_tlast}]
-set_output_delay {*}$receiver -min 0.0 [get_ports {rbk_tdata[*] rbk_tvalid rbk_tlast}]
-set_input_delay {*}$receiver -max 4.0 [get_ports rbk_tready]
-set_input_delay {*}$receiver -min 0.0 [get_ports rbk_tready]
 
 # Crossings from rx_clk to clk
 set crossing_delay 6.25

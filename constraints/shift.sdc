@@ -15,6 +15,9 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
 source [file join [file dirname [info script]] common.tcl]
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set receiver [at_mean_arrival rx_clk]
 
 # Scan ports
 # Each chain runs on one clock, chosen at stitching, so every scan port is timed against both.
@@ -26,3 +29,13 @@ set_output_delay {*}$core -max 10.0 [get_ports scan_out[*]]
 set_output_delay {*}$core -min 0.0 [get_ports scan_out[*]]
 set_output_delay {*}$receiver -max 10.0 -add_delay [get_ports scan_out[*]]
 set_output_delay {*}$receiver -min 0.0 -add_delay [get_ports scan_out[*]]
+
+# Functional ports
+# In scan shift every flop takes its scan input, so the functional inputs reach no flop and the functional outputs
+# carry shift data that nothing samples. We bound them like asynchronous pins. Their budgets apply in functional mode.
+set functional_inputs [get_ports {tim_* rec*_tdata[*] rec*_tvalid rec*_tlast rbk_tready}]
+set functional_outputs [get_ports {veto_* rec*_tready rbk_tdata[*] rbk_tvalid rbk_tlast}]
+set_max_delay $crossing_delay -ignore_clock_latency -from $functional_inputs
+set_max_delay $crossing_delay -ignore_clock_latency -to $functional_outputs
+# These inputs have no clock in this mode, hence no hold relation.
+set_false_path -hold -from $functional_inputs
