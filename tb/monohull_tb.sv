@@ -160,15 +160,15 @@ module monohull_tb;
   bit core_side_reset = 1'b1;
   bit rx_side_reset = 1'b1;
 
-  // The receiver side takes rst_n through a two-stage synchronizer, so it enters the carried reset
-  // up to three rx_clk edges after the pin falls and leaves it no earlier than the second edge after
-  // the pin rises. Until it enters, recN_tready may stay high, and every beat taken then is lost
-  // with the FIFO.
+  // The receiver side sees rst_n through a two-stage synchronizer. recN_tready may stay high at the
+  // first three rx_clk edges after the pin falls, and every beat taken then is lost with the FIFO.
+  // It must be low at the first two edges after the pin rises.
   bit carried_reset = 1'b1;
   int carried_edges = 3;
   int released_edges = 0;
   int window_beats = 0;
-  int window_packets = 0;
+  int window_packets[4] = '{0, 0, 0, 0};
+  int split_packets = 0;
   int core_edges = 0;
   int rx_edges = 0;
   int core_release_cycle = 0;
@@ -340,7 +340,7 @@ module monohull_tb;
     endcase
   end
 
-  // At this rx_clk edge, from the edges before it
+  // Carried core reset at this rx_clk edge
   function automatic bit receiver_in_carried_reset();
     return carried_reset && (rst_n !== 1'b1 || released_edges < 2 || core_side_reset);
   endfunction
@@ -439,6 +439,7 @@ module monohull_tb;
           tag = int'(link_current[link].tag);
           if (link_beat[link] == 0) tag_state[tag] = TAG_STARTED;
           if (receiver_in_carried_reset()) beat_in_carried_window(tag);
+          else if (link_beat[link] > 0 && tag_discard[tag]) split_packets = split_packets + 1;
           link_wait_now[link] = 0;
           if (link_beat[link] + 1 == int'(link_current[link].length)) begin
             tag_state[tag] = TAG_COMPLETE;
@@ -459,7 +460,7 @@ module monohull_tb;
   function automatic void beat_in_carried_window(int tag);
     window_beats = window_beats + 1;
     if (tag_discard[tag]) return;
-    window_packets = window_packets + 1;
+    window_packets[tag_kind[tag]] = window_packets[tag_kind[tag]] + 1;
     tag_discard[tag] = 1'b1;
     if (tag_kind[tag] == KIND_READ) remove_read(tag_read_index[tag]);
   endfunction
@@ -1422,8 +1423,12 @@ module monohull_tb;
     int tag;
     int trial;
     logic [63:0] value;
-    string names[3];
-    names = '{"header offered", "header taken", "packet taken"};
+    int split_before;
+    real strike_time;
+    string fate;
+    string names[5];
+    names = '{"header offered", "header taken", "packet taken", "header offered one rx_clk period into rst_n",
+              "header offered two rx_clk periods into rst_n"};
 
     wait_cycles(300);
     read_identity();
@@ -1438,21 +1443,39 @@ module monohull_tb;
 
     // Records and register writes
     for (int kind = KIND_RECORD; kind <= KIND_WRITE; kind++) begin
-      for (int point = 0; point < 3; point++) begin
+      for (int point = 0; point < 5; point++) begin
         $display("reset_core: %s, %s", kind == KIND_RECORD ? "record" : "register write", names[point]);
         presend_source_2(pulse);
         for (int source = 8; source < 12; source++) void'(send_record(source % 4, pulse, source, random_features()));
         value = {POISON, 28'h0, 32'hA500_0000 + 32'(trial)};
-        tag = trial_packet(kind, trial, pulse, value);
-        strike_reset(1'b1, 1'b0, tag, point, 125.0);
-        if (kind == KIND_RECORD && point == 0)
-          $display("reset_core: the record offered as rst_n fell was %s", tag_discard[tag] ? "taken before the carried reset and lost" : "held until the release");
+        split_before = split_packets;
+        if (point < 3) begin
+          tag = trial_packet(kind, trial, pulse, value);
+          strike_reset(1'b1, 1'b0, tag, point, 125.0);
+        end else begin
+          // The header meets the second or third rx_clk edge after rst_n falls, so for any
+          // delay of the carried reset up to three edges some trial cuts the packet.
+          wait_links_idle(20000);
+          @(negedge rx_clk);
+          #2.0;
+          strike_time = $realtime;
+          rst_n = 1'b0;
+          repeat (point - 2) @(posedge rx_clk);
+          #0.5;
+          tag = trial_packet(kind, trial, pulse, value);
+          wait_until(strike_time + 125.0);
+        end
 
         // Offered in the reset, after the carried reset arrived
         void'(send_record((trial + 2) % 4, pulse, 1, random_features()));
         void'(send_write(group_address(num_groups - 1, OFFSET_THRESHOLD), {POISON, 28'h0, 32'h6B00_0000 + 32'(trial)}));
         release_core(pulse);
         after_core_reset(pulse, kind, point, value);
+        if (point == 0 || point > 2) begin
+          fate = !tag_discard[tag] ? "taken whole after the release" :
+                 split_packets != split_before ? "cut by the carried reset and ended after the release" : "taken before the carried reset arrived";
+          $display("reset_core: the packet was %s", fate);
+        end
         pulse = pulse + 3;
         trial = trial + 1;
       end
@@ -1477,7 +1500,7 @@ module monohull_tb;
       after_core_reset(pulse, 0, 0, 0);
       pulse = pulse + 3;
     end
-    $display("reset_core: %0d beats of %0d packets taken before the carried reset arrived, and lost", window_beats, window_packets);
+    report_window("reset_core");
   endtask
 
   task automatic wait_answer_on_rbk(int point);
@@ -1505,10 +1528,8 @@ module monohull_tb;
     expect_register(group_address(1, OFFSET_MEAN), 64'h0, "after rst_n, statistics zero");
     expect_register(group_address(1, OFFSET_COV), 64'h0, "after rst_n, statistics zero");
     threshold = known_register(group_address(0, OFFSET_THRESHOLD));
-    if (kind == KIND_WRITE && point == 0 && threshold != (value & 64'hFFFF_FFFF))
-      $display("reset_core: the register write offered as rst_n fell was taken before the carried reset and lost");
     if (kind == KIND_WRITE) expect_register(group_address(0, OFFSET_THRESHOLD), threshold,
-                                            point == 0 ? "write offered as rst_n fell" : "write cut or completed before rst_n");
+                                            point == 1 || point == 2 ? "write cut or completed before rst_n" : "write offered in rst_n");
     if (kind != 0) expect_known_register(group_address(num_groups - 1, OFFSET_THRESHOLD), "write offered in rst_n, taken after it");
     setup_model_free();
     expect_model_free(pulse);
@@ -1612,6 +1633,12 @@ module monohull_tb;
     expect_register(ADDR_TIMING_ORDER, 64'h0, "reset_rx");
   endtask
 
+  function automatic void report_window(string name);
+    $display("%s: %0d beats taken before the carried reset arrived, which lost %0d records, %0d register writes and %0d reads",
+             name, window_beats, window_packets[KIND_RECORD], window_packets[KIND_WRITE], window_packets[KIND_READ]);
+    $display("%s: %0d packets cut by rst_n and ended after it", name, split_packets);
+  endfunction
+
   // Resets at the minimum length
   task automatic test_reset_min();
     longint pulse;
@@ -1672,7 +1699,7 @@ module monohull_tb;
       end
     end
     expect_register(ADDR_LATE_RECORDS, 64'h0, "reset_min, no record late since the last core reset");
-    $display("reset_min: %0d beats of %0d packets taken before the carried reset arrived, and lost", window_beats, window_packets);
+    report_window("reset_min");
   endtask
 
   // Main
