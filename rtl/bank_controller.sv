@@ -1,27 +1,34 @@
 // The bank controller drives its SRAM from registers next to the pins. The shot controller's
-// commands go ahead of the record write, although the crossbar never writes in a command cycle.
-// DOUT goes straight into the capture registers, which load every cycle, and the tag compare is
-// registered behind them, so the outputs hold a closing shot's entry in close cycle 4.
+// commands are registered in each bank a cycle ahead of the pins and go ahead of the record write,
+// although the crossbar never writes in a command cycle. DOUT goes straight into the capture
+// registers, which load every cycle, and the tag compare behind them feeds the read bus registers
+// at the macro block's west face, so the outputs carry a closing shot's entry in close cycle 3.
 module bank_controller
   import monohull_pkg::*;
 (
   input  logic                      clk,
   input  logic                      rst_n,
 
+  // Command of the next cycle, at the SRAM pins two cycles later
   input  logic                      command_enable,
   input  logic                      command_read,
   input  logic [7:0]                command_address,
   input  logic [2:0]                close_tag,
 
+  // Record write, at the SRAM pins one cycle later. The data is zero without a record write.
   input  logic                      record_write,
   input  logic [7:0]                record_address,
   input  logic [63:0]               record_data,
 
-  // Entry of the closing shot in close cycle 4
+  // Entry of the closing shot in close cycle 3
   output logic                      entry_present,
   output logic [FEATURES_WIDTH-1:0] entry_features
 );
 
+  logic                      command_enable_q;
+  logic                      command_read_q;
+  logic [7:0]                command_address_q;
+  logic [2:0]                tag_q;
   logic                      pin_enable_q;
   logic                      pin_write_q;
   logic                      pin_read_q;
@@ -29,11 +36,28 @@ module bank_controller
   logic [63:0]               pin_data_q;
   logic [63:0]               dout;
   logic [63:0]               capture_q;
-  logic                      present_q;
-  logic [FEATURES_WIDTH-1:0] features_q;
+
+  // Command registers
+  // Each bank keeps its own copy, so the select of the pin registers stays inside the channel. The
+  // tag changes one cycle after a close decision and then holds for at least 31 cycles.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      command_enable_q <= 1'b0;
+      command_read_q <= 1'b0;
+      command_address_q <= '0;
+      tag_q <= '0;
+    end else begin
+      command_enable_q <= command_enable;
+      command_read_q <= command_read;
+      command_address_q <= command_address;
+      tag_q <= close_tag;
+    end
+  end
 
   // SRAM pin registers
-  // Commands write zeros. Address and data hold while the bank is idle.
+  // The data registers, which stand along the whole strip, follow the write lane without a select.
+  // Commands write zeros, which the lane carries in every cycle without a record write, since the
+  // crossbar never writes in a command cycle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pin_enable_q <= 1'b0;
@@ -42,16 +66,11 @@ module bank_controller
       pin_address_q <= '0;
       pin_data_q <= '0;
     end else begin
-      pin_enable_q <= command_enable || record_write;
-      pin_write_q <= command_enable ? !command_read : record_write;
-      pin_read_q <= command_enable && command_read;
-      if (command_enable) begin
-        pin_address_q <= command_address;
-        pin_data_q <= '0;
-      end else if (record_write) begin
-        pin_address_q <= record_address;
-        pin_data_q <= record_data;
-      end
+      pin_enable_q <= command_enable_q || record_write;
+      pin_write_q <= command_enable_q ? !command_read_q : record_write;
+      pin_read_q <= command_enable_q && command_read_q;
+      pin_address_q <= command_enable_q ? command_address_q : record_address;
+      pin_data_q <= record_data;
     end
   end
 
@@ -77,17 +96,7 @@ module bank_controller
   end
 
   // Tag compare
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      present_q <= 1'b0;
-      features_q <= '0;
-    end else begin
-      present_q <= capture_q[63] && (capture_q[62:60] == close_tag);
-      features_q <= capture_q[FEATURES_WIDTH-1:0];
-    end
-  end
-
-  assign entry_present = present_q;
-  assign entry_features = features_q;
+  assign entry_present = capture_q[63] && (capture_q[62:60] == tag_q);
+  assign entry_features = capture_q[FEATURES_WIDTH-1:0];
 
 endmodule

@@ -105,11 +105,10 @@ module monohull
   logic                             command_read;
   logic [7:0]                       command_address;
   logic [PULSE_WIDTH-1:0]           query_pulse_id;
-  logic                             answer_ready;
-  logic                             answer_open;
-  logic                             answer_window;
-  logic                             answer_announced;
-  logic                             answer_ahead;
+  logic                             answer_writable;
+  logic                             answer_accept;
+  logic                             answer_late;
+  logic                             answer_beyond;
   logic                             state_changed;
   logic [15:0]                      bank_write;
   logic [7:0]                       bank_write_address;
@@ -329,13 +328,11 @@ module monohull
     .record_late(record_late),
     .record_out_of_window(record_out_of_window),
     .query_pulse_id(query_pulse_id),
-    .answer_ready(answer_ready),
-    .answer_open(answer_open),
-    .answer_window(answer_window),
-    .answer_announced(answer_announced),
-    .answer_ahead(answer_ahead),
+    .answer_writable(answer_writable),
+    .answer_accept(answer_accept),
+    .answer_late(answer_late),
+    .answer_beyond(answer_beyond),
     .state_changed(state_changed),
-    .bank_busy(command_enable),
     .bank_write(bank_write),
     .bank_write_address(bank_write_address),
     .bank_write_data(bank_write_data)
@@ -359,11 +356,10 @@ module monohull
     .command_read(command_read),
     .command_address(command_address),
     .query_pulse_id(query_pulse_id),
-    .answer_ready(answer_ready),
-    .answer_open(answer_open),
-    .answer_window(answer_window),
-    .answer_announced(answer_announced),
-    .answer_ahead(answer_ahead),
+    .answer_writable(answer_writable),
+    .answer_accept(answer_accept),
+    .answer_late(answer_late),
+    .answer_beyond(answer_beyond),
     .state_changed(state_changed)
   );
 

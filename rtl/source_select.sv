@@ -1,6 +1,6 @@
 // The source select registers the read bus of all sixteen banks at the macro block's west face and
 // hands each group the two sources named by its active selects, registered at the group. The bus
-// registers load every cycle. The group registers load only in close cycle 5, when the bus holds
+// registers load every cycle. The group registers load only in close cycle 4, when the bus holds
 // the closing shot's entries, and keep them until the next close.
 module source_select
   import monohull_pkg::*;
@@ -17,7 +17,7 @@ module source_select
   input  logic [NUM_GROUPS*4-1:0]              select_a,
   input  logic [NUM_GROUPS*4-1:0]              select_b,
 
-  // src_valid pulses in close cycle 6, and the sources hold until the next close
+  // src_valid pulses in close cycle 5, and the sources hold until the next close
   output logic [NUM_GROUPS-1:0]                src_valid,
   output logic [NUM_GROUPS-1:0]                src_a_present,
   output logic [NUM_GROUPS*FEATURES_WIDTH-1:0] src_a_features,
@@ -25,8 +25,8 @@ module source_select
   output logic [NUM_GROUPS*FEATURES_WIDTH-1:0] src_b_features
 );
 
-  // Close cycle in which the bus registers hold the shot: the bank outputs have it in close cycle 4
-  localparam int BUS_CYCLE = 5;
+  // Close cycle in which the bus registers hold the shot: the bank outputs have it in close cycle 3
+  localparam int BUS_CYCLE = 4;
 
   logic [BUS_CYCLE-1:0]      close_delay_q;
   logic                      bus_valid;

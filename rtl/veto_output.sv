@@ -7,7 +7,7 @@ module veto_output
   input  logic                   clk,
   input  logic                   rst_n,
 
-  // Any one group's src_valid, close cycle 6
+  // Any one group's src_valid, close cycle 5
   input  logic                   src_valid,
   input  logic [PULSE_WIDTH-1:0] close_pulse_id,
   input  logic [NUM_GROUPS-1:0]  verdict_veto,
@@ -48,8 +48,8 @@ module veto_output
   end
 
   // Veto word
-  // The shot controller holds close_pulse_id until its next close decision, which comes at least
-  // 31 cycles after this shot's close strobe and so after the sample, so no copy is kept here.
+  // The shot controller holds close_pulse_id from close cycle 1 until the next close strobe, at
+  // least 32 cycles after this shot's and so after the sample, so no copy is kept here.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       veto_valid_q <= 1'b0;
