@@ -53,7 +53,7 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 set sram [$db findMaster $sram_master]
 set strip_width [expr {double([$sram getWidth]) / $dbu}]
 set strip_height [expr {double([$sram getHeight]) / $dbu}]
-set channel 70.0
+set channel 80.0
 set column_gap 80.0
 set notch_clearance 40.0
 set halo 4.0
@@ -139,23 +139,79 @@ puts [format "floorplan: macro block x %.2f to %.2f, y %.2f to %.2f, %.2f um bel
 # Macro halos
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
+# Rows cleared for wires
+# Removes the rows, or the parts of them, that lie in a box, so that no cell can be
+# placed there. A placement blockage would not do, since the legalizer and the
+# repairs may still fill it.
+proc clear_rows {x0 y0 x1 y1} {
+  set dbu $::dbu
+  set x0 [expr {round($x0 * $dbu)}]
+  set y0 [expr {round($y0 * $dbu)}]
+  set x1 [expr {round($x1 * $dbu)}]
+  set y1 [expr {round($y1 * $dbu)}]
+  set cleared 0
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < $y0 || [$box yMax] > $y1 || [$box xMax] <= $x0 || [$box xMin] >= $x1} {
+      continue
+    }
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set left [$box xMin]
+    set right [$box xMax]
+    set y [$box yMin]
+    odb::dbRow_destroy $row
+    set west_sites [expr {($x0 - $left) / $site_width}]
+    if {$west_sites > 0} {
+      odb::dbRow_create $::block ${name}_west $site $left $y $orient HORIZONTAL $west_sites $site_width
+    }
+    set east_start [expr {$left + int(ceil(double($x1 - $left) / $site_width)) * $site_width}]
+    set east_sites [expr {($right - $east_start) / $site_width}]
+    if {$east_sites > 0} {
+      odb::dbRow_create $::block ${name}_east $site $east_start $y $orient HORIZONTAL $east_sites $site_width
+    }
+    incr cleared
+  }
+  return $cleared
+}
+
+# Column gap and the strip above the block
+# The gap carries the east column's read bus up to the Metal5 over the west strips,
+# and every wire from one channel to another, so it holds no cells. North of the
+# block only the veto pins' buffers may stand, near the notch's inner corner, since
+# the notch above and the strips below leave its wires just this strip.
+set gap_west [expr {$west_x + $strip_width}]
+set cleared [clear_rows $gap_west $margin_y $east_x $block_top]
+puts [format "floorplan: column gap x %.2f to %.2f cleared of rows, %d rows cut" $gap_west $east_x $cleared]
+set veto_reach 150.0
+set strip_west [snap_down [expr {$notch_x + $veto_reach + 50.0}] $site_width]
+set cleared [clear_rows $strip_west $block_top [expr {$width - $margin_x}] [expr {$notch_y - $margin_y}]]
+puts [format "floorplan: strip above the block cleared of rows east of x %.2f, %d rows cut" $strip_west $cleared]
+
 # Channel mouths
 # Each channel's read bus leaves the block westward on Metal3 and Metal5 into the
 # source select. A soft blockage keeps the first 50 um west of each mouth free of
-# cells, so that these wires can spread out before they meet the rows.
+# cells, so that these wires can spread out before they meet the rows. The first
+# 200 um inside the channel lose their rows too. Every wire of the channel's four
+# banks passes there, and with the bank controllers' cells below them the global
+# route overflowed on Metal3 and Metal5 at each mouth.
 set mouth 50.0
+set mouth_inner 200.0
 for {set pair 0} {$pair < 4} {incr pair} {
   set bottom [expr {$margin_y + $pair * $pair_pitch + $strip_height}]
   set top [expr {$margin_y + $pair * $pair_pitch + $upper_offset}]
   set blockage [odb::dbBlockage_create $block [expr {round(($west_x - $halo - $mouth) * $dbu)}] \
     [expr {round($bottom * $dbu)}] [expr {round(($west_x - $halo) * $dbu)}] [expr {round($top * $dbu)}]]
   $blockage setSoft
+  clear_rows $west_x $bottom [expr {$west_x + $mouth_inner}] $top
 }
 
 # Source select at the block's west face
 # The read bus of all sixteen banks ends in the source select, so its cells are held
 # to a band along the macro block's west face, as tall as the block and wide enough
-# for them at half density. Left free, they drift north of the block and draw the
+# for them at a density of 0.25. Left free, they drift north of the block and draw the
 # east column's read bus up the column gap instead of west over the strips.
 set select_area 0.0
 set select_cells {}
@@ -167,7 +223,7 @@ foreach inst [$block getInsts] {
   }
 }
 set band_east [expr {$west_x - $halo}]
-set band_west [snap_down [expr {$band_east - $select_area / 0.5 / $block_height}] $site_width]
+set band_west [snap_down [expr {$band_east - $select_area / 0.25 / $block_height}] $site_width]
 set region [odb::dbRegion_create $block source_select]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region [expr {round($band_west * $dbu)}] [expr {round($margin_y * $dbu)}] \

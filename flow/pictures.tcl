@@ -25,14 +25,14 @@ gui::show {
   gui::set_display_controls "Layers/*" visible false
   gui::set_display_controls "Layers/Metal1" visible true
   gui::fit
-  save_image -resolution 1.5 $results/place.png
+  save_image -resolution 3.0 $results/place.png
 
   # Below 60% a gcell has room to spare, so only fuller ones are coloured.
   gui::set_heatmap Routing ShowLegend 1
   gui::set_heatmap Routing DisplayMin 60
   gui::set_heatmap Routing rebuild
   gui::set_display_controls "Heat Maps/Routing Congestion" visible true
-  save_image -resolution 1.5 $results/congestion.png
+  save_image -resolution 3.0 $results/congestion.png
 } false
 puts "picture: $results/place.png"
 puts "picture: $results/congestion.png"

@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] setup.tcl]
 
 read_db $results/4_pdn.odb
 read_sdc $::env(FLOW_SDC)
+apply_sram_clock_lead
 
 # Wire estimates from the kit's layer values
 set_wire_rc -signal -layer Metal3
@@ -57,6 +58,12 @@ foreach inst [$block getInsts] {
 foreach net [dict keys $tree_nets] {
   $net setDoNotTouch 1
 }
+
+# Bank controllers
+# Their registers belong at the SRAM pins along the channel. Padded, they spread
+# along it rather than packing its west end, where the read bus leaves the block
+# and Metal1 is left to their pins.
+set_placement_padding -instances [get_cells -hierarchical u_bank*] -left 2 -right 2
 
 # Global placement
 global_placement -timing_driven -density $density
@@ -125,9 +132,52 @@ foreach inst [dict keys $chained] {
 }
 puts "place: $removed of [llength $placed_buffers] placement buffers taken out of chains"
 
-# Electrical repair and legal sites
+# Electrical and setup repair, legal sites
 estimate_parasitics -placement
 repair_design
+
+# Shared tie cells
+# The repair gives every tied SRAM pin a tie cell of its own, over 200 a bank,
+# which crowd the channel rows and their Metal1. Up to eight pins along one strip
+# share a tie cell instead, as the kit's fanout limit allows.
+set shared_ties 0
+set srams [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq $sram_master ? $inst : [continue]}}]
+foreach inst $srams {
+  set ties [dict create]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 2} {
+      continue
+    }
+    foreach driver [$net getITerms] {
+      set master [[$driver getInst] getMaster]
+      if {[$driver isOutputSignal] && [string match sg13g2_tie* [$master getName]]} {
+        set x [lindex [$iterm getAvgXY] 1]
+        dict lappend ties [$master getName] [list $x [$driver getInst] $net $iterm]
+      }
+    }
+  }
+  dict for {master entries} $ties {
+    set index 0
+    foreach entry [lsort -integer -index 0 $entries] {
+      lassign $entry x tie net iterm
+      if {$index % 8 == 0} {
+        set shared_net $net
+      } else {
+        $iterm disconnect
+        $iterm connect $shared_net
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $net
+        incr shared_ties
+      }
+      incr index
+    }
+  }
+}
+puts "place: $shared_ties tie cells of SRAM pins merged into shared ones"
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
 global_connect
 detailed_placement
 check_placement

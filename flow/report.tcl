@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] setup.tcl]
 
 read_db $results/6_stitch.odb
 read_sdc $::env(FLOW_SDC)
+apply_sram_clock_lead
 set_wire_rc -signal -layer Metal3
 set_wire_rc -clock -layer Metal4
 estimate_parasitics -placement

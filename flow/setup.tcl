@@ -38,3 +38,17 @@ proc write_stage {name} {
   write_db $::results/$name.odb
   write_def $::results/$name.def
 }
+
+# SRAM clock lead
+# The tree gives the SRAMs' clock pins their own early branch, 1.1 ns ahead of the
+# registers (specification, SRAM clock lead). Until the tree is built an ideal
+# latency on those pins stands in for it, so that placement and its repairs see
+# the read and write paths as they will be.
+set sram_clock_lead 1.1
+proc apply_sram_clock_lead {} {
+  set pins [get_pins -hierarchical */A_CLK]
+  if {[llength $pins] != 16} {
+    error "expected 16 SRAM clock pins, found [llength $pins]"
+  }
+  set_clock_latency [expr {-$::sram_clock_lead}] $pins
+}

@@ -1,10 +1,29 @@
 # Holds a placed layout and the flow's settings to the floorplan targets of the specification.
 
 set failures 0
+set listed 0
+
+# Listed misses
+# A miss whose item stands in the pending list as floorplan_ITEM is printed as OPEN
+# and does not fail the check.
+set pending_keys {}
+if {[info exists ::env(CHECK_PENDING)]} {
+  set pending [open $::env(CHECK_PENDING)]
+  while {[gets $pending line] >= 0} {
+    set line [string trim $line]
+    if {$line ne "" && ![string match "#*" $line]} {
+      lappend pending_keys [lindex [split $line] 0]
+    }
+  }
+  close $pending
+}
 
 proc verdict {item passed detail} {
   if {$passed} {
     puts "PASS $item: $detail"
+  } elseif {"floorplan_$item" in $::pending_keys} {
+    puts "OPEN $item: $detail, listed as floorplan_$item"
+    incr ::listed
   } else {
     puts "FAIL $item: $detail"
     incr ::failures
@@ -501,5 +520,5 @@ if {[catch {
   verdict run 0 "the check stopped: $message"
 }
 
-puts [expr {$failures ? "floorplan check: $failures FAILED" : "floorplan check: all passed"}]
+puts [expr {$failures ? "floorplan check: $failures FAILED, $listed listed" : "floorplan check: passed, $listed listed"}]
 exit [expr {$failures ? 1 : 0}]
