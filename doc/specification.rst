@@ -7,7 +7,8 @@ reorder banks, scores every shot in each veto group against that group's running
 sends one veto word per shot to the detector front ends at a fixed latency. It is one flat block,
 ``monohull``, with sixteen 256x64 SRAMs. The core clock ``clk`` runs at 160 MHz at the slow corner
 and the block accepts one shot every 32 cycles (5.0 MHz). The number of veto groups ``NUM_GROUPS``
-sets the size, from 3 to 8, and we plan for 6.
+sets the size, from 3 to 8. We build 3, which at about 118,000 cells comes nearest to the 115,000 cells
+that the plan asked for.
 
 This document describes how we build the block. What is seen at the ports and registers is given in
 the interface specification, and we refer to it by section rather than repeat it.
@@ -22,11 +23,11 @@ always crosses to ``clk`` whole. Input 0 also carries configuration packets. On 
 write crossbar hands them to ``config_port``, which drives a register bus to every unit and puts read
 answers into the readback FIFO. ``readback_egress`` sends them out on ``rx_clk``.
 
-The write crossbar takes the records from the four FIFOs and tests each one against the queue of open
-shots, with the outcomes listed in the interface specification, section Records. It arbitrates round
-robin per bank and sends an accepted record to the bank controller of its source, which writes it into
-its SRAM at address ``pulse_id[7:0]``. A record that cannot be written yet stays at the head of its
-FIFO and stalls only its own input.
+The write crossbar takes one record per cycle from the four FIFOs, round robin, and the shot
+controller tests its pulse ID against the queue of open shots, with the outcomes listed in the
+interface specification, section Records. An accepted record goes on the write lane to the bank
+controller of its source, which writes it into its SRAM at address ``pulse_id[7:0]``. A record that
+cannot be written yet stays at the head of its FIFO and stalls only its own input.
 
 The shot controller queues the pulse IDs announced on the timing input and closes the oldest open
 shot when it falls due, with closes at least 32 cycles apart. A close reads the same address in all
@@ -42,73 +43,104 @@ is set and its tag equals bits [10:8] of the pulse ID, which is 3.
 Units
 -----
 
+The measured column comes from synthesis at three groups (``make synth cells`` at commit b3957ee).
+
 .. list-table::
    :header-rows: 1
-   :widths: 18 7 55 20
+   :widths: 16 6 44 14 20
 
    * - Unit
      - Count
      - Function
      - Cells, planned
+     - Cells, measured
    * - ``record_ingress``
      - 4
      - AXI4-Stream slave, framing check, one FIFO entry per packet, rejected packets counted
      - 500 each
+     - About 190 each, 759 in all
    * - ``async_fifo``
      - 5
      - Eight entries with Gray pointers. Four of 130 bits from ``rx_clk`` to ``clk``, one of 128 bits
        from ``clk`` to ``rx_clk`` for readback
      - 2,000 each
+     - 3,436 each for records, 3,213 for readback
    * - ``config_port``
      - 1
      - Decodes configuration packets, drives the register bus, queues read answers
      - 2,000
+     - 637
    * - ``write_crossbar``
      - 1
-     - Membership and window test against the shot queue, late test, round-robin arbitration per bank,
-       one write lane per channel
+     - Round-robin choice of one record per cycle among the four inputs, query to the shot
+       controller, outcome and FIFO pop, one write lane to all sixteen banks
      - 3,000
+     - 2,333
    * - ``bank_controller``
      - 16
-     - Record write, close read and clearing write, sweep, capture registers and tag compare at the
-       SRAM pins
+     - Command registers, record write, close read and clearing write, capture registers and tag
+       compare at the SRAM pins
      - 600 each
+     - About 205 each, 3,285 in all
    * - ``shot_controller``
      - 1
-     - Timing input, queue of 32 open shots, deadline, close spacing, closing notice, idle point
+     - Timing input, queue of 32 open shots, deadline, close spacing, bank commands and sweep, test of
+       the crossbar's records, idle point
      - 1,500
+     - 11,393
    * - ``source_select``
      - 1
-     - Takes the 976-bit read bus and gives each group two sources of 61 bits
+     - Registers the 976-bit read bus and gives each group two sources of 61 bits
      - 6,000
+     - 7,079
    * - ``veto_group``
-     - 6
+     - 3
      - Mean, covariance, active and shadow configuration, four pipelined 16x16 multipliers, score
        accumulator, threshold compare
      - 15,000 each
+     - About 23,760 each, 71,293 in all
    * - ``veto_output``
      - 1
      - Veto word at a fixed cycle
      - 500
+     - 225
    * - ``status_registers``
      - 1
      - ``ID``, ``DEADLINE``, ``STATUS`` and the counters
      - 1,000
+     - 861
+   * - ``readback_egress``
+     - 1
+     - AXI4-Stream master of the read answers
+     -
+     - 1,332
    * - wrappers
      -
      - ``clock_gate``, ``synchronizer``, ``reset_synchronizer``, ``bank_sram``
      -
+     - 12 in the six synchronizers at the top, the others in their units
 
-The table comes to about 126,000 cells at six groups and about 81,000 at three. We count the FIFOs on
-their own because their storage alone is 5,184 flops (four times 8 x 130 and 8 x 128). The registers
-come to about 28,500, of which about 4,500 are on ``rx_clk``. These are planned figures, and the first
-synthesis replaces them with measured ones.
+The plan came to about 126,000 cells at six groups and about 81,000 at three. Synthesis at three
+groups gives 117,672 cells, which include the 16 SRAMs and 1,490 cells of glue logic at the top level.
+They hold 23,855 registers, against about 28,500 planned, and 165 clock gates. The standard cells
+take 2,067,605 um2 and the SRAMs 1,490,889 um2.
+
+Two units grew far beyond their plan. A veto group is about 60% larger than planned. The shot
+controller is about seven times larger, because it holds 32 pulse IDs of 48 bits, shifts them on
+every close and compares each queried pulse ID with every entry. The five FIFOs hold 4,914 registers,
+a little under the 5,184 flops of their planned storage (four times 8 x 130 and 8 x 128).
+
+The plan asked for about 115,000 cells. We synthesized every group count from 3 to 6 and 8, and three
+groups come nearest, while four already give 143,452 cells. We therefore set ``NUM_GROUPS`` to 3, and
+the planned size of the block becomes about 118,000 cells with three groups, in place of about
+115,000 with six. The run record Number of veto groups gives the figures for every count.
 
 Pipeline of a shot
 ------------------
 
-We number a shot's cycles from the ``tim_valid`` cycle that makes it due (port cycle 0). The close is
-close cycle 0 and falls in port cycle 2 when the shot does not wait.
+We number a shot's cycles from the ``tim_valid`` cycle that makes it due (port cycle 0). The close
+strobe is close cycle 0 and falls in port cycle 3 when the shot does not wait. The group's phase
+counter starts at 0 with ``src_valid``.
 
 .. list-table::
    :header-rows: 1
@@ -118,41 +150,54 @@ close cycle 0 and falls in port cycle 2 when the shot does not wait.
      - Close cycle
      - Step
    * - 0
-     -
-     - ``tim_valid`` at the port announces the pulse ID that makes shot P due
+     - -3
+     - ``tim_valid`` at the port announces the pulse ID that makes shot P due. It is compared with the
+       head's deadline and registered together with the result
    * - 1
-     -
-     - Due test on the registered pulse ID (last announced at least P + ``DEADLINE``). The close is
-       decided and the write crossbar gets the closing notice
+     - -2
+     - Announcement and due test (last announced at least P + ``DEADLINE``). The close is decided
+       unless the previous close strobe is less than 30 cycles old, and from this cycle on the record
+       test finds P closed
    * - 2
-     - 0
-     - Close strobe. The address P[7:0] goes to every bank from flops
+     - -1
+     - Decision and bank read command registered in the shot controller
    * - 3
-     - 1
-     - SRAM read, 5.2 ns clock to data at the slow corner, on the early SRAM clock
+     - 0
+     - Close strobe (``shot_closed``). The read command and the address P[7:0] are in the command
+       registers of every bank controller
    * - 4
-     - 2
-     - Entry captured in registers at the DOUT pins, with no logic in between
+     - 1
+     - Read command at the SRAM pins, from the pin registers. P has left the shot queue
    * - 5
-     - 3
-     - Tag compare and present flag. The bank controller's 61-bit output is registered at the macro
-       block's west face
+     - 2
+     - SRAM read, 5.2 ns clock to data at the slow corner, on the early SRAM clock. The clearing
+       write is at the pins
    * - 6
-     - 4
-     - Source select registered at each group, ``src_valid`` high
+     - 3
+     - Entry in the capture registers at the DOUT pins, with no logic in between. Tag compare with
+       P[10:8] and present flag, in the channel
    * - 7
+     - 4
+     - The 976-bit read bus registered at the macro block's west face
+   * - 8
      - 5
-     - Deviation d = x - floor(m / 256), 16 bits signed
-   * - 8 to 28
-     - 6 to 26
-     - Operand selection, the 36 products L(i,j) d\ :sub:`i`, y = L\ :sup:`T` d shifted and saturated,
-       the eight squares into the accumulator, threshold compare. The split of these cycles is set by
-       the RTL
-   * - 29
-     - 27
-     - Verdict registered (``verdict_veto_q``), close cycle 4 + ``GROUP_LATENCY`` (23)
+     - Two sources registered at each group, ``src_valid`` high (phase 0)
+   * - 9
+     - 6
+     - Features in the deviation register, d = x - floor(m / 256) formed (phase 1)
+   * - 10 to 29
+     - 7 to 26
+     - Phases 2 to 21. Operand selection, the 36 products L(i,j) d\ :sub:`i`, y = L\ :sup:`T` d
+       shifted and saturated, the eight squares into the accumulator in phases 14 to 21, and the
+       covariance products
    * - 30
+     - 27
+     - Score final, verdict formed (phase 22)
+   * - 31
      - 28
+     - Verdict registered (``verdict_veto_q``), close cycle 5 + ``GROUP_LATENCY`` (23)
+   * - 32
+     - 29
      - Veto word registered at the output, ``veto_valid`` high
 
 .. list-table::
@@ -164,20 +209,27 @@ close cycle 0 and falls in port cycle 2 when the shot does not wait.
      - Measured
    * - ``VETO_LATENCY``, port cycle of ``veto_valid``
      - 30, at most 32
-     - not yet measured
+     - 32
    * - Shot interval at full rate
      - 32
-     - not yet measured
+     - 32
 
-The workload run of the testbench prints the measured latency and interval, and they go into this
-table. ``VETO_LATENCY`` is the same for every group count, because the groups run in parallel and the
-veto word waits for the fixed cycle.
+The measured figures come from the workload run of the testbench (``make bench`` at commit b3957ee),
+which prints ``FIGURE veto_latency_cycles 32`` and ``FIGURE shot_interval_cycles 32`` in Verilator
+and in the four-state simulator. ``VETO_LATENCY`` is the same for every group count, because the
+groups run in parallel and the veto word waits for the fixed cycle.
 
-A close starts in the cycle in which its shot falls due, unless the previous close is less than 32
-cycles old. At one announcement every 32 cycles or slower no close waits, so the veto word follows the
-deadline by a constant count. After a jump in pulse ID the shots that fall due together close 32 cycles
-apart, as the interface specification, section Shots, states. The first cycle in which the last close
-is at least 32 cycles old is the group's idle point, where commits, enables and freezes take effect.
+The latency is two cycles longer than planned. The close decision is registered before the strobe,
+and each bank registers its command a cycle ahead of the SRAM pins, both for timing. That leaves the
+latency at its limit of 32 with no cycle to spare, so any stage added between the port and the veto
+word must be paid for elsewhere in the pipeline.
+
+A close is decided in the cycle in which its shot falls due, unless its strobe would then come less
+than 32 cycles after the previous one. At one announcement every 32 cycles or slower no close waits,
+so the veto word follows the deadline by a constant count. After a jump in pulse ID the shots that
+fall due together close 32 cycles apart, as the interface specification, section Shots, states. The
+first cycle in which the last close strobe is at least 32 cycles old is the group's idle point, where
+commits, enables and freezes take effect.
 
 After the squares the same four multipliers compute the 36 products d\ :sub:`i` d\ :sub:`j` of the
 covariance update. The mean update is a shift and an add. So each group issues 80 products (36 + 8 + 36)
@@ -186,11 +238,43 @@ from the 36 stored entries is a registered stage of its own. The score accumulat
 cycle to itself, so its 32-bit adder is the one feedback path that cannot be pipelined. Every narrowed
 value saturates at the 16-bit limits, so that a large deviation cannot wrap to a small score.
 
-Records and the close can meet. The crossbar tests a record after arbitration, a fixed number of cycles
-before the bank write. From the closing notice on it counts the shot as closed, and the notice comes
-early enough that every record which passed its test before is in the bank before close cycle 1 reads
-it. The test-to-write distance is set by the RTL, and the notice must lead close cycle 1 by at least
-that distance. A record dropped as late at the test raises ``record_late`` for one cycle.
+Records and the close
+^^^^^^^^^^^^^^^^^^^^^
+
+A record and the close of its shot can meet, and fixed distances keep them apart. The write crossbar
+grants one FIFO head per cycle and sends its pulse ID to the shot controller. The shot controller
+registers it and tests it in the next cycle (cycle t below) against the shot queue as it stands after
+that cycle's close decision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Cycle
+     - Record step
+   * - t - 1
+     - Round-robin grant, pulse ID to the shot controller
+   * - t
+     - Test against the shot queue (open, in the window, late, beyond the window)
+   * - t + 1
+     - Outcome in the crossbar's test stage, FIFO pop. A late record sets ``record_late_q`` for the
+       next cycle
+   * - t + 2
+     - Write lane register, entry on its way to the macro block
+   * - t + 3
+     - Write at the SRAM pins
+
+A record therefore reaches the SRAM pins 3 cycles after its test. The closing notice is the close
+decision itself, in close cycle -2. From that cycle on the test finds the shot closed, and the read
+command reaches the SRAM pins in close cycle 1, 3 cycles after the notice. The notice thus leads the
+read by exactly the test-to-write distance. The last record that passes is tested in close cycle -3
+and is at the pins in close cycle 0, one cycle ahead of the read, and a record tested in close cycle
+-2 or later is dropped as late. ``record_late_q`` of the write crossbar is the one late event. It is
+high for one cycle per late record, and it feeds both ``LATE_RECORDS`` and B0 change 2.
+
+The test also accepts a record only when no bank command will be at the pins in its write cycle. A
+writable record that would meet the close read, the clearing write or the sweep is tried again from
+the grant.
 
 Clocks, resets and modes
 ------------------------
@@ -278,12 +362,13 @@ its minimum length, are given in the interface specification, section Resets.
      - Every flop shifts at 25 MHz on both clocks. Every clock gate is open, and every reset
        synchronizer, own or carried, passes its pin
 
-Each veto group has clock gates (``sg13g2_slgcp_1`` behind the wrapper ``clock_gate``) in front of its
-datapath, its mean registers, its covariance registers and its active L registers. The datapath gate
-is closed while the group is disabled. The other three open only in their update or write cycles. The
-test enable of every gate is ``scan_en``. The shadow, active set, control and commit registers and the
-mean, covariance and L gates themselves are outside the datapath gate, so writes and commits work in a
-disabled group.
+Each veto group has 55 clock gates (``sg13g2_slgcp_1`` behind the wrapper ``clock_gate``). One is in
+front of its datapath, one in front of each of its 8 mean registers, 36 covariance entries and 9 shadow
+L words, and one in front of its active set. That makes 165 at three groups, as synthesis counts them.
+The datapath gate is closed while the group is disabled. The others open only in their update, write or
+commit cycles. The test enable of every gate is ``scan_en``. The shadow, active set, control and commit
+registers and the mean, covariance and L gates themselves are outside the datapath gate, so writes and
+commits work in a disabled group.
 
 Memories
 --------
@@ -312,16 +397,17 @@ most 255 pulses after the oldest open shot, so the only entry that can be at an 
 one open shot with that address. The tag compare at the close is a second check, and an entry with the
 wrong tag counts as absent.
 
-Every close reads its address in close cycle 1 and then writes zeros there, which clears the entry. A
-record for the shot 256 pulses later becomes writable only when the closing shot leaves the queue, and
-the bank controller must order its write after the clearing write. After ``rst_n`` is released, every
-bank writes zeros to all 256 addresses, which takes 256 cycles. No record is written and no shot closes
-before this sweep ends. The close read, the clearing write and the sweep take priority over record
-writes, and the crossbar waits for a free cycle of the bank.
+Every close has its read at the SRAM pins in close cycle 1 and a write of zeros to the same address in
+close cycle 2, which clears the entry. A record for the shot 256 pulses later enters the window only
+when the closing shot leaves the queue in close cycle 1. Tested then at the earliest, it reaches the
+pins in close cycle 4, after the clearing write. After ``rst_n`` is released, every bank writes zeros
+to all 256 addresses, which takes 256 cycles. No record is written and no shot closes before this
+sweep ends. The close read, the clearing write and the sweep take priority over record writes, as
+described in section Records and the close.
 
-The write lane of a channel carries one record per cycle to any of its four banks. We size it for the
-sustained rate of 16 records per 32 cycles, not for four writes in one cycle, because the input FIFOs
-absorb bursts.
+The write lane carries one record per cycle to any of the sixteen banks, and each channel takes its
+own copy of it. We size it for the sustained rate of 16 records per 32 cycles, not for four writes in
+one cycle, because the input FIFOs absorb bursts.
 
 Floorplan
 ---------
@@ -341,9 +427,9 @@ sit. Each strip has a placement halo of 4 um.
 
 The western half holds the logic in the order of the data flow. The four ingress units, their FIFOs,
 the configuration port and the readback FIFO stand along the west edge beside their pins. The write
-crossbar sits east of them. The source select stands at the macro block's west face, and the six groups
-surround it in the southwest and northwest quarters. The shot controller and ``veto_output`` sit at
-the inner corner of the notch.
+crossbar sits east of them. The source select stands at the macro block's west face, and the three
+groups surround it in the southwest and northwest quarters. The shot controller and ``veto_output``
+sit at the inner corner of the notch.
 
 .. list-table::
    :header-rows: 1
@@ -606,7 +692,7 @@ these rules and makes the box taller and narrower at the same area where the blo
      - Measured
    * - Instance area
      - 3.9 mm2
-     - not yet measured
+     - 3.56 mm2 synthesized, about 3.90 mm2 with scan flops
    * - L-shaped core at 62%
      - 6.29 mm2
      - not yet measured
@@ -630,8 +716,11 @@ these rules and makes the box taller and narrower at the same area where the blo
      - not yet measured
 
 At 3.9 mm2 the macro block, not the utilization, sets the box. Above about 3.94 mm2 the utilization sets
-it. With the 28,500 registers of the unit plan the instance area comes nearer to 4.1 mm2, which gives a
-box of about 3.42 x 2.63 mm at 62%. The outline is fixed from the first synthesis at RTL freeze.
+it. Synthesis at three groups (``make synth cells`` at commit b3957ee) gives 3.56 mm2 of instances,
+2.07 mm2 of standard cells and 1.49 mm2 of SRAM. The flow replaces every flop with its scan twin after
+the floorplan, which adds 14.5 um2 to each ``sg13g2_dfrbpq_1``, so the 23,855 flops bring the instance
+area to about 3.90 mm2. That is the planned area, and the macro block sets the box. The box and the core
+are measured by the floorplan script, and the outline is fixed from them at RTL freeze.
 
 Core clock budget
 ^^^^^^^^^^^^^^^^^
@@ -698,7 +787,7 @@ and no cell is added, moved or resized.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 30 44 18
+   :widths: 8 24 50 18
 
    * - Change
      - Function
@@ -706,21 +795,30 @@ and no cell is added, moved or resized.
      - Spare gates
    * - 1
      - A group vetoes on overflow of its score accumulator
-     - ``overflow_held_q`` ORed into the input of ``verdict_veto_q``, one ``sg13g2_a21o_1`` per group
-       with A1 and A2 joined
-     - 6, and 8 at most
+     - One ``sg13g2_a21o_1`` per group. A1 and A2 are joined on ``overflow_held_q``, B1 takes the net
+       that drove the D pin of ``verdict_veto_q``, and the output drives that pin
+     - 3 at three groups, one per group
    * - 2
      - Sticky late-record flag in ``STATUS[16]``
-     - ``record_late`` ORed into the input of ``late_flag_q``
-     - 1, and spare inverters where the wire needs buffers
+     - One ``sg13g2_a21o_1`` in ``status_registers``. A1 and A2 are joined on the net that drove the D
+       pin of ``late_flag_q``, B1 takes the late event ``record_late_q`` of the write crossbar
+       (``u_xbar``), and the output drives that pin
+     - 1
 
-A0 prepares both changes. The held carry-out ``overflow_held_q`` is a register in every group and
-already sets ``STATUS.OVERFLOW``. ``late_flag_q`` is a real register that is reset to 0, cleared by a
-write of 1, never set, and already read back as ``STATUS[16]``. Synthesis keeps the four names
-``overflow_held_q``, ``verdict_veto_q``, ``late_flag_q`` and ``record_late``. Change 1 must leave a
-disabled group's bits at 0, so the RTL either clears ``overflow_held_q`` while the group is disabled or
-applies the disabled zero after ``verdict_veto_q``. We count both changes on the trial netlist of the
-first synthesis.
+We counted both changes on the synthesized netlist at three groups (commit b3957ee) with
+``scripts/eco_points.py``. Change 1 takes 3 of its 30 spare gates and change 2 takes 1 of its 30. The
+script finds the connection points through the register names, because the nets between them are
+numbered afresh by every synthesis. At eight groups change 1 would take 8 gates.
+
+A0 prepares both changes. ``overflow_held_q`` is a register in every group. It takes the carries of the
+whole shot one phase before the verdict is loaded, is cleared by the next ``src_valid`` and already
+sets ``STATUS.OVERFLOW``. It is 1 only while the verdict is loaded or already holds this shot's value,
+so the OR may sit on the D pin behind the verdict's load select. It is also loaded with the group's
+shot enable, so a disabled group keeps both of its bits at 0 after change 1. ``late_flag_q`` is a real
+register that is reset to 0, cleared by a write of 1, never set, and already read back as
+``STATUS[16]``. The late event already reaches ``status_registers`` for the ``LATE_RECORDS`` counter, so
+change 2 joins only nets that meet there. Synthesis keeps the four register names ``overflow_held_q``,
+``verdict_veto_q``, ``record_late_q`` and ``late_flag_q``.
 
 The respin is a script on the A0 database, with the RTL change as a patch that make applies to a copy.
 It has its own sign-off configuration with the same limits and a table of the frozen design. The Active,

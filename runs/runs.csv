@@ -1,0 +1,6 @@
+run,date,commit,stage reached,num_groups,cells,WNS clk ns,WNS rx_clk ns,TNS ns,hold WNS ns,GR overflow,DRC count,area um2,notes
+synth-groups-3,2026-12-23,b3957ee,synthesis,3,117672,0.14,,,,,,3558493,chosen count. WNS is the synthesis estimate and the area includes the 16 SRAMs
+synth-groups-4,2026-12-23,b3957ee,synthesis,4,143452,0.13,,,,,,3969362,WNS is the synthesis estimate and the area includes the 16 SRAMs
+synth-groups-5,2026-12-23,b3957ee,synthesis,5,171512,0.22,,,,,,4397482,WNS is the synthesis estimate and the area includes the 16 SRAMs
+synth-groups-6,2026-12-23,b3957ee,synthesis,6,197131,0.27,,,,,,4803776,WNS is the synthesis estimate and the area includes the 16 SRAMs
+synth-groups-8,2026-12-23,b3957ee,synthesis,8,248518,0.36,,,,,,5640802,over the sign-off ceiling of 230000 cells. WNS is the synthesis estimate and the area includes the 16 SRAMs
