@@ -80,9 +80,10 @@ test or run that covers it. R1 to R12 were found before design work, and R13 to 
      - serious
      - A wire from a channel cannot reach the Metal5 over a strip inside a column. With 55 um channels
        and a 40 um gap one channel cut carries about 245 wires on about 182 usable tracks (135%).
-     - 70 um channels, an 80 um gap, the tag compare in the channel and each cut budgeted on its own.
-       The floorplan is accepted only without global-route overflow.
-     - Global route overflow by layer, with the congestion map
+     - 80 um channels, an 80 um gap, the tag compare in the channel and each cut budgeted on its own.
+       The gap, the first 200 um of each channel and the mouths hold no cells. The floorplan is
+       accepted only without global-route overflow, and 216 gcells remain (layout-3).
+     - Global route overflow by layer, with the congestion map, in the floorplan check
    * - R10
      - serious
      - 25,000 scan flops and 1.49 mm2 of SRAM do not fit 3.4 mm2. A 3.1 x 2.4 mm box is 68 to 71% full,

@@ -420,9 +420,9 @@ edges of the core. It has two columns of eight strips with an 80 um gap between 
 are placed only R0 or MX, so that the horizontal Metal5 straps of the grid cross their upright Metal4
 supply pins and the Metal5 over them runs east and west with the data. They are mirrored in pairs. The
 lower strip of a pair is MX with its pins on top, the upper one is R0 with its pins below, and both face
-a shared channel of 70 um (70.22 um once the strips sit on rows). Each of the four channels runs across
+a shared channel of 80 um (81.56 um once the strips sit on rows). Each of the four channels runs across
 both columns, holds the four bank controllers of its row and opens westward. The block is 1,649.92 x
-1,237.66 um and stays at least 40 um below the notch's south edge, where the veto pins and their buffers
+1,283.02 um and stays at least 40 um below the notch's south edge, where the veto pins and their buffers
 sit. Each strip has a placement halo of 4 um.
 
 The western half holds the logic in the order of the data flow. The four ingress units, their FIFOs,
@@ -644,11 +644,11 @@ full length of the channel.
      - Demand
      - Use
    * - Channel, west or east segment
-     - 70.22 / 0.42 = 167 on Metal3 and Metal5
-     - 334
-     - 233
+     - 81.56 / 0.42 = 194 on Metal3 and Metal5
+     - 388
+     - 272
      - 122 + 77 + 20 = 219
-     - 94%
+     - 81%
    * - Column gap, across
      - 80 / 0.48 = 166 on Metal2 and Metal4
      - 332
@@ -663,14 +663,16 @@ full length of the channel.
      - 55%
    * - Channel, with every bank's bits inside
      - as above
-     - 334
-     - 233
+     - 388
+     - 272
      - 244 + 77 + 20 = 341
-     - 146%
+     - 125%
 
 The last row shows why the east pair's traffic must climb in the gap. Each strip borders exactly one
-channel, so no strip carries the traffic of two. The channel cuts stay under their usable supply but
-with only 6% to spare, so the floorplan is accepted only when global route shows no overflow. If it
+channel, so no strip carries the traffic of two. The plan had 70 um channels, which left only 6% to spare. The
+global route of the first three-group layouts overflowed at every channel mouth, so the channels are now 80 um, and the first
+200 um inside each channel and the 50 um west of each mouth hold no cells (runs, layout 3). The
+floorplan is accepted only when global route shows no overflow. If it
 does not fit, the fallback is interleaved rows of strips with the logic between them.
 
 Outline

@@ -4,3 +4,5 @@ synth-groups-4,2026-12-23,b3957ee,synthesis,4,143452,0.13,,,,,,3969362,WNS is th
 synth-groups-5,2026-12-23,b3957ee,synthesis,5,171512,0.22,,,,,,4397482,WNS is the synthesis estimate and the area includes the 16 SRAMs
 synth-groups-6,2026-12-23,b3957ee,synthesis,6,197131,0.27,,,,,,4803776,WNS is the synthesis estimate and the area includes the 16 SRAMs
 synth-groups-8,2026-12-23,b3957ee,synthesis,8,248518,0.36,,,,,,5640802,over the sign-off ceiling of 230000 cells. WNS is the synthesis estimate and the area includes the 16 SRAMs
+layout-2,2026-12-23,b3957ee,global route,3,117672,-1.312,0.459,-144.141,,1950,,,flow of b3957ee; no setup repair at placement
+layout-3,2026-12-23,5e823d2,global route,3,117672,0.652,1.649,0,,216,,,placed with setup repair and the SRAM clock lead; overflow listed as floorplan_route_overflow
