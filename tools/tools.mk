@@ -20,15 +20,17 @@ synthesize = mkdir -p $(2) && $(SYNTHESIS) tools/synth.tcl top $(1) out $(2) sdc
   dont_use "$(SYNTH_DONT_USE)" threads $(THREADS) > $(2)/synth.log 2>&1 \
   || { tail -n 30 $(2)/synth.log; exit 1; }
 
-# $(call reference,TOP,OUT,FILES,PARAMETERS): the RTL as word-level cells for the equivalence check
+# $(call reference,TOP,OUT,FILES,PARAMETERS[,PORTS]): the RTL as word-level cells for the equivalence check,
+# without the output PORTS
 reference = mkdir -p $(2) && $(SYNTHESIS) ref --top $(1) $(addprefix --lib ,$(SYNTH_LIBS)) $(addprefix -G ,$(4)) \
-  --findings $(2)/reference.findings -o $(2)/reference.v $(3) > $(2)/reference.log 2>&1 \
+  $(addprefix --remove-port ,$(5)) --findings $(2)/reference.findings -o $(2)/reference.v $(3) > $(2)/reference.log 2>&1 \
   || { tail -n 30 $(2)/reference.log; exit 1; }
 
-# $(call prove,TOP,ROOT,JOB,REFERENCE,NETLIST,STAGES): proves NETLIST equal to REFERENCE. The checker refuses
-# links and inputs in its own folder, so it runs in ROOT, the real build folder, with every path below it.
-# Both clocks are listed. With two clocks the rule against pulses on clocks and resets is off, which leaves those to
-# the crossings check.
+# $(call prove,TOP,ROOT,JOB,REFERENCE,NETLIST,STAGES[,CONSTANTS[,BUDGET]]): proves NETLIST equal to REFERENCE.
+# The checker refuses links and inputs in its own folder, so it runs in ROOT, the real build folder, with every path
+# below it. Both clocks are listed. With two clocks the rule against pulses on clocks and resets is off, which leaves
+# those to the crossings check. CONSTANTS holds inputs at a value for the whole proof (scan_en=0), and BUDGET is
+# the wall time in seconds, an hour unless given. Only exit 0 passes; a proof left open exits 2 and fails.
 prove = printf '%s\n' \
   "input_paths:" \
   "  - ['$(4)', '$(4).boxes']" \
@@ -42,8 +44,9 @@ prove = printf '%s\n' \
   "clock: ['clk', 'rx_clk']" \
   "control_rule: off" \
   "hints: ['$(6)']" \
+  $(if $(7),"constants: {$(subst =,: ,$(subst $(space),$(comma) ,$(strip $(7))))}") \
   "threads: $(THREADS)" \
-  "budget_wall_s: 3600" \
+  "budget_wall_s: $(or $(8),3600)" \
   "report_json: $(dir $(3))equivalence.json" \
   > $(2)/$(3) \
   && cd $(2) && $(EQUIVALENCE) --config $(3) > $(dir $(3))equivalence.log 2>&1 \
