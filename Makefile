@@ -126,6 +126,33 @@ pdn: $(LAYOUT_DIR)/4_pdn.odb
 place: $(LAYOUT_DIR)/6_stitch.odb
 grt: $(LAYOUT_DIR)/7_grt.odb
 
+# The global route stage also writes the netlist.
+$(LAYOUT_DIR)/7_grt.v: $(LAYOUT_DIR)/7_grt.odb ;
+
+# Equivalence of the layout netlist with the RTL
+# The layout stitches the scan chains to the scan outputs, which the RTL ties low. The proof holds the
+# design in functional mode and takes the scan outputs off the reference and off a copy of the netlist.
+.PHONY: equiv-layout
+
+EQUIV_LAYOUT_DIR ?= build/equiv_layout
+EQUIV_LAYOUT_NETLIST ?= $(LAYOUT_DIR)/7_grt.v
+EQUIV_LAYOUT_RESULT := $(EQUIV_LAYOUT_DIR)/equivalence.json
+EQUIV_LAYOUT_BUDGET := 1200
+SCAN_OUTPUTS := scan_out
+FUNCTIONAL_MODE := scan_en=0 test_mode=0
+
+equiv-layout: $(EQUIV_LAYOUT_RESULT)
+
+$(EQUIV_LAYOUT_DIR)/inputs.sha: FORCE | $(EQUIV_LAYOUT_NETLIST)
+	$(call stamp,$(RTL) $(EQUIV_LAYOUT_NETLIST) scripts/remove_ports.py,$(PARAMETERS) $(SCAN_OUTPUTS) \
+	  $(FUNCTIONAL_MODE) $(EQUIV_LAYOUT_BUDGET) $(value reference) $(value prove))
+
+$(EQUIV_LAYOUT_RESULT): $(EQUIV_LAYOUT_DIR)/inputs.sha
+	$(call reference,$(TOP),$(EQUIV_LAYOUT_DIR),$(RTL),$(PARAMETERS),$(SCAN_OUTPUTS))
+	python3 scripts/remove_ports.py $(EQUIV_LAYOUT_NETLIST) --top $(TOP) $(addprefix --port ,$(SCAN_OUTPUTS)) \
+	  -o $(EQUIV_LAYOUT_DIR)/netlist.v
+	$(call prove,$(TOP),$(BUILD_ROOT),$(EQUIV_LAYOUT_DIR:build/%=%)/job.yaml,$(EQUIV_LAYOUT_DIR:build/%=%)/reference.v,$(EQUIV_LAYOUT_DIR:build/%=%)/netlist.v,$(SYNTH_DIR:build/%=%)/stages,$(FUNCTIONAL_MODE),$(EQUIV_LAYOUT_BUDGET))
+
 # Placed timing at the slow corner
 report: $(LAYOUT_DIR)/report_place.txt
 	@cat $<

@@ -68,6 +68,7 @@ set_global_routing_layer_adjustment Metal5 0.15
 
 global_route -allow_congestion -congestion_report_file $results/7_grt_congestion.rpt -verbose
 write_guides $results/7_grt.guide
+write_verilog $results/7_grt.v
 
 # Congestion map
 # Capacity and usage of every gcell on each layer, for the picture, which is drawn

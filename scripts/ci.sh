@@ -24,7 +24,7 @@ step() {
 
 # Function
 step model python3 -m pytest -q tests/test_model.py
-step function signoff run signoff/monohull.toml --only lock,design,bench --out build/signoff/ci_function
+step function signoff run signoff/monohull.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_function
 step bench-four-state make bench-four-state
 
 # Synthesis and equivalence
@@ -34,6 +34,7 @@ step equivalence make equiv
 
 # Layout at full size
 step layout make grt report pictures
+step equivalence-layout make equiv-layout
 step floorplan make floorplan-check
 step placed-slack python3 scripts/placed_check.py build/flow/report_place.txt
 step early signoff run signoff/monohull.toml --early build/flow/6_stitch.def --out build/signoff/ci_early
