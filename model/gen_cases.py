@@ -11,7 +11,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import monohull_model as mm
 from monohull_model import (COMMIT, CONTROL, COV_BASE, DEADLINE, ID, L_BASE, L_WORDS, LATE_RECORDS, MASK32,
                             MEAN_BASE, OUT_OF_WINDOW, READ_DROPS, REJECTED_BASE, SETUP, SHOTS_CLOSED, STATUS,
-                            THRESHOLD, TIMING_ORDER, TIMING_OVERRUN, group_address, pack_factor_word,
+                            THRESHOLD, TIMING_ORDER, TIMING_OVERRUN, TRIANGLE, group_address, pack_factor_word,
                             pack_features, setup_value, triangle_index)
 
 NUM_GROUPS = 3
@@ -99,6 +99,19 @@ class Case:
         for link in range(4):
             self.read(REJECTED_BASE + link)
         self.read(STATUS)
+
+    def read_group_registers(self, group):
+        offsets = [L_BASE + word for word in range(L_WORDS)] + [THRESHOLD, SETUP, CONTROL, COMMIT]
+        offsets += [MEAN_BASE + index for index in range(8)] + [COV_BASE + k for k in range(TRIANGLE)]
+        for offset in offsets:
+            self.group_read(group, offset)
+
+    def read_all_registers(self):
+        self.read(ID)
+        self.read(DEADLINE)
+        self.read_counters()
+        for group in range(self.num_groups):
+            self.read_group_registers(group)
 
     def cycles(self):
         return self.model.now + READ_CYCLES * self.reads + WRITE_EXTRA_CYCLES * self.writes + END_CYCLES
@@ -337,6 +350,7 @@ def build_workload(revision, num_groups, thresholds):
     case.group_read(num_groups - 1, COV_BASE + 27)
     case.group_read(1, COV_BASE + 9)
     case.group_read(2, CONTROL)
+    case.read_all_registers()
     case.end()
     return case
 
@@ -433,6 +447,7 @@ def absent(revision, num_groups):
     case.shot(first + 4096 + 15 + 8, 32)
     case.wait(400)
     case.read_counters()
+    case.read_all_registers()
     case.end()
     return case
 
@@ -504,6 +519,7 @@ def build_reload(revision, num_groups, variant, thresholds):
     for offset in (THRESHOLD, SETUP, CONTROL, COMMIT, MEAN_BASE, MEAN_BASE + 7, COV_BASE, COV_BASE + 35):
         case.group_read(RELOAD_GROUP, offset)
     case.read_counters()
+    case.read_all_registers()
     case.end()
     return case, commit_index
 
@@ -650,6 +666,7 @@ def saturation(revision, num_groups):
     case.read(STATUS)
     read_statistics(turns[-1])
     case.read(SHOTS_CLOSED)
+    case.read_all_registers()
     case.end()
 
     # each designed value must show in the model
@@ -665,6 +682,8 @@ def saturation(revision, num_groups):
 
 # pulse-ID jumps, late and out-of-window records
 JUMP_PAIRS = ((0, 9), (1, 5), (8, 12), (4, 13), (2, 14), (6, 10), (3, 7), (11, 15))
+JUMP_HIGH_BIT = 1 << 41
+JUMP_LADDER_BITS = tuple(bit for bit in range(33, 48) if bit != 41)
 
 
 def jump(revision, num_groups):
@@ -690,10 +709,17 @@ def jump(revision, num_groups):
                 link = moved[1]
             case.record(link, source, pulse_id, sources[source].sample(rng, latent))
 
-    base = 0x0000_0BEE_0040
+    # The first two announcements come in consecutive cycles into an empty queue, and the second makes
+    # the first due. The pair differs first in bit 41, and every later pulse ID has that bit set. The
+    # first one's low five bits (28) plus DEADLINE carry into bit 5.
+    prelude = 0x0000_0BEE_003C
+    case.shot(prelude, 0)
+    case.shot(prelude | JUMP_HIGH_BIT, 1)
+
+    base = JUMP_HIGH_BIT | 0x0000_0BEE_0040
     skipped = base + 13
     for k in range(12):
-        send(base + k, 0 if k == 0 else 32)
+        send(base + k, 64 if k == 0 else 32)
 
     # early record for a pulse that is passed over, stalling link 3 for one shot
     case.record(3, 12, skipped, sources[12].sample(rng, 0))
@@ -731,10 +757,22 @@ def jump(revision, num_groups):
     for k in range(10, 14):
         send(second + k, 32)
 
+    # jumps whose highest changed bit climbs from 33 to 47, each with a late and an out-of-window record
     case.sync()
-    case.shot(second + 13 + 8, 32)
+    previous = second + 13
+    for bit in JUMP_LADDER_BITS:
+        pulse_id = previous | 1 << bit
+        send(pulse_id, 64)
+        case.record(bit % 4, 4 * (bit % 4) + 2, previous, sources[0].sample(rng, 0))
+        if bit < 46:
+            case.record(bit % 4, 4 * (bit % 4) + 3, pulse_id | 1 << 46, sources[0].sample(rng, 0))
+        previous = pulse_id
+
+    case.sync()
+    case.shot(previous + 8, 32)
     case.wait(400)
     case.read_counters()
+    case.read_all_registers()
     case.end()
     return case
 
@@ -742,7 +780,8 @@ def jump(revision, num_groups):
 # register map and group control
 CONFIG_PAIRS = ((0, 4), (1, 5))
 CONFIG_UPDATE_SHIFTS = (2, 3)
-CONFIG_LATE_PAIR = (3, 7)
+CONFIG_LATE_PAIR = (11, 13)
+CONFIG_RESET_SET_PULSE = 0x20
 CONFIG_LATE_UPDATE_SHIFT = 3
 CONFIG_THRESHOLD = 12000
 CONFIG_NEW_THRESHOLD = 6000
@@ -770,6 +809,22 @@ def config(revision, num_groups):
     for group in (0, late_group):
         for offset in (L_BASE, L_BASE + 8, THRESHOLD, SETUP, CONTROL, COMMIT, MEAN_BASE + 3, COV_BASE + 35):
             case.group_read(group, offset)
+    case.read_all_registers()
+
+    # Groups enabled without a commit score with the active set at its reset value: both selects on
+    # source 0, L zero and threshold 0, so a shot with source 0 scores 0 and is not vetoed.
+    for group in range(num_groups):
+        case.group_write(group, CONTROL, 1)
+    case.shot(CONFIG_RESET_SET_PULSE, 0)
+    case.record(0, 0, CONFIG_RESET_SET_PULSE, [1200, 23000, 7, 32767])
+    case.wait(64)
+    case.shot(CONFIG_RESET_SET_PULSE + 8, 32)
+    case.wait(64)
+    for group in range(num_groups):
+        case.group_write(group, CONTROL, 0)
+        case.group_read(group, MEAN_BASE + 1)
+        case.group_read(group, COV_BASE + triangle_index(7, 4))
+    case.wait(64)
 
     # global writes, read-only and unmapped addresses
     case.write(DEADLINE, 0xFFFF_FFFF_FFFF_FFE5)
@@ -794,11 +849,10 @@ def config(revision, num_groups):
 
     # every group register kind, read back after all writes
     full = [L_BASE + word for word in range(L_WORDS)] + [THRESHOLD, SETUP, CONTROL]
-    full += [MEAN_BASE + index for index in range(8)] + [COV_BASE + k for k in (0, 1, 2, 17, 34, 35)]
-    short = [L_BASE + 8, SETUP, MEAN_BASE + 7, COV_BASE + 35]
+    full += [MEAN_BASE + index for index in range(8)] + [COV_BASE + k for k in range(TRIANGLE)]
     written = []
     for group in range(num_groups):
-        for offset in (full if group == 0 else short):
+        for offset in full:
             value = random_word(rng)
             if offset == CONTROL:
                 value = (value & ~0x3) | 0x2
@@ -908,6 +962,7 @@ def config(revision, num_groups):
     case.write(DEADLINE, 8)
     case.read_counters()
     statistics(late_group, (0, 7), (0, 35))
+    case.read_all_registers()
     case.end()
 
     if case.model.counters[TIMING_OVERRUN] == 0:

@@ -26,6 +26,7 @@ module monohull_tb;
     logic        may_be_lost;
   } veto_entry_t;
 
+  localparam int KIND_OTHER = 0;
   localparam int KIND_RECORD = 1;
   localparam int KIND_WRITE = 2;
   localparam int KIND_READ = 3;
@@ -412,6 +413,14 @@ module monohull_tb;
     return tag;
   endfunction
 
+  // A packet with no bookkeeping beyond its handshakes, such as one that the block must reject
+  function automatic int send_other(int link, logic [63:0] beat0, logic [63:0] beat1, int length);
+    int tag;
+    tag = new_tag(KIND_OTHER);
+    queue_packet(link, beat0, beat1, length, tag);
+    return tag;
+  endfunction
+
   function automatic int send_read(logic [15:0] address, logic [63:0] value_a, logic [63:0] value_b, bit check);
     int tag;
     read_entry_t entry;
@@ -710,6 +719,19 @@ module monohull_tb;
     tim_valid = 1'b1;
     tim_pulse_id = 48'(pulse);
     @(negedge clk);
+    tim_valid = 1'b0;
+  endtask
+
+  // Announcements in consecutive cycles: tim_valid stays high while the pulse ID changes at each
+  // falling edge.
+  task automatic announce_run(longint pulses[$], int gap);
+    @(negedge clk);
+    while (clk_cycle + 1 < last_tim_cycle + gap) @(negedge clk);
+    foreach (pulses[index]) begin
+      tim_valid = 1'b1;
+      tim_pulse_id = 48'(pulses[index]);
+      @(negedge clk);
+    end
     tim_valid = 1'b0;
   endtask
 
@@ -1036,6 +1058,7 @@ module monohull_tb;
     int tag;
     int operation;
     int shots;
+    longint pulses[$];
     if (!$value$plusargs("case_dir=%s", directory)) directory = "tests/cases";
     load_words({directory, "/", name, ".stim.hex"}, stimulus, found);
     if (!found || stimulus.size() < 2) begin
@@ -1081,8 +1104,14 @@ module monohull_tb;
           if (word0[15:0] == ADDR_DEADLINE) set_deadline(int'(word1[4:0]));
         end
         2: begin
-          announce_after(longint'(word0[47:0]), int'(word1));
-          shots = shots + 1;
+          pulses = '{longint'(word0[47:0])};
+          while (position + 3 < stimulus.size() && stimulus[position + 2][63:56] == 8'h02 && stimulus[position + 3] == 64'd1) begin
+            position += 2;
+            pulses.push_back(longint'(stimulus[position][47:0]));
+          end
+          if (pulses.size() == 1) announce_after(pulses[0], int'(word1));
+          else announce_run(pulses, int'(word1));
+          shots = shots + pulses.size();
         end
         3: void'(send_case_record(int'(word0[53:52]), longint'(word0[47:0]), int'(word0[51:48]), word1));
         4: begin
@@ -1250,6 +1279,10 @@ module monohull_tb;
     $display("late race: %0d single records used, %0d late; header offered last used at %0.1f ns, first late at %0.1f ns, from the announcing edge",
              used_total, late_total, last_used_offset, first_late_offset);
     if (used_total == 0 || late_total == 0) fail("late race: the sweep did not reach both outcomes");
+    expect_register(ADDR_OUT_OF_WINDOW, 64'h0, "late race: no record out of window");
+    expect_register(ADDR_TIMING_OVERRUN, 64'h0, "late race");
+    expect_register(ADDR_TIMING_ORDER, 64'h0, "late race");
+    for (int link = 0; link < 4; link++) expect_register(ADDR_REJECTED + 16'(link), 64'h0, "late race: nothing rejected");
   endtask
 
   function automatic void expect_late_race_word(longint pulse, int records, int single_source);
@@ -1352,6 +1385,23 @@ module monohull_tb;
     if (drops_after !== 64'(reads - answered)) fail($sformatf("readback stall: READ_DROPS reads %h, expected %0d", drops_after, reads - answered));
     expect_register(ADDR_LATE_RECORDS, 64'h0, "readback stall: no record late");
     model_free_shots(pulse, 3);
+
+    // Packets whose header holds an address far above the last pulse ID: reads on input 0, and a read
+    // on input 1 and a write on input 2, which are rejected. Only records count as out of window.
+    expect_register(16'hFFFF, 64'h0, "readback stall: unmapped address");
+    expect_register(16'h8000, 64'h0, "readback stall: unmapped address");
+    void'(send_other(1, {4'h3, 44'h0, 16'hFFFF}, 64'h0, 1));
+    void'(send_other(2, {4'h2, 44'h0, 16'hF000}, {POISON, 60'h1}, 2));
+    wait_links_idle(2000);
+    wait_cycles(SETTLE_CYCLES);
+    expect_register(ADDR_OUT_OF_WINDOW, 64'h0, "readback stall: no record out of window");
+    expect_register(ADDR_REJECTED, 64'h0, "readback stall: nothing rejected on input 0");
+    expect_register(ADDR_REJECTED + 16'd1, 64'h1, "readback stall: read on input 1 rejected");
+    expect_register(ADDR_REJECTED + 16'd2, 64'h1, "readback stall: write on input 2 rejected");
+    expect_register(ADDR_REJECTED + 16'd3, 64'h0, "readback stall: nothing rejected on input 3");
+    expect_register(ADDR_TIMING_OVERRUN, 64'h0, "readback stall");
+    expect_register(ADDR_TIMING_ORDER, 64'h0, "readback stall");
+    model_free_shots(pulse + 3, 2);
   endtask
 
   // Reset points: 0 header offered, 1 header taken, 2 packet taken whole
