@@ -287,6 +287,8 @@ least 32 cycles old (with shots 32 cycles apart, the cycle of the next close). T
 that cycle and every later shot use the new set, and every earlier shot uses the old one.
 ``CONTROL.ENABLE`` and ``CONTROL.FREEZE`` also take effect at the next idle point, so one shot is never
 scored half enabled or half frozen.
+After ``rst_n`` the active set is zero, as the shadows are, so a group that is enabled without a
+commit uses an L, a threshold and source selects of zero.
 
 Both selects of a group may name the same source. Shadow, active set, control and commit registers
 work whether the group is enabled or not. A group
