@@ -196,9 +196,11 @@ puts [format "floorplan: strip above the block cleared of rows east of x %.2f, %
 # cells, so that these wires can spread out before they meet the rows. The first
 # 200 um inside the channel lose their rows too. Every wire of the channel's four
 # banks passes there, and with the bank controllers' cells below them the global
-# route overflowed on Metal3 and Metal5 at each mouth.
+# route overflowed on Metal3 and Metal5 at each mouth. The east column's channels
+# open into the column gap, and their first 100 um are cleared for the same reason.
 set mouth 50.0
 set mouth_inner 200.0
+set gap_mouth_inner 100.0
 for {set pair 0} {$pair < 4} {incr pair} {
   set bottom [expr {$margin_y + $pair * $pair_pitch + $strip_height}]
   set top [expr {$margin_y + $pair * $pair_pitch + $upper_offset}]
@@ -206,12 +208,13 @@ for {set pair 0} {$pair < 4} {incr pair} {
     [expr {round($bottom * $dbu)}] [expr {round(($west_x - $halo) * $dbu)}] [expr {round($top * $dbu)}]]
   $blockage setSoft
   clear_rows $west_x $bottom [expr {$west_x + $mouth_inner}] $top
+  clear_rows $east_x $bottom [expr {$east_x + $gap_mouth_inner}] $top
 }
 
 # Source select at the block's west face
 # The read bus of all sixteen banks ends in the source select, so its cells are held
 # to a band along the macro block's west face, as tall as the block and wide enough
-# for them at a density of 0.25. Left free, they drift north of the block and draw the
+# for them at a density of 0.2. Left free, they drift north of the block and draw the
 # east column's read bus up the column gap instead of west over the strips.
 set select_area 0.0
 set select_cells {}
@@ -223,7 +226,7 @@ foreach inst [$block getInsts] {
   }
 }
 set band_east [expr {$west_x - $halo}]
-set band_west [snap_down [expr {$band_east - $select_area / 0.25 / $block_height}] $site_width]
+set band_west [snap_down [expr {$band_east - $select_area / 0.2 / $block_height}] $site_width]
 set region [odb::dbRegion_create $block source_select]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region [expr {round($band_west * $dbu)}] [expr {round($margin_y * $dbu)}] \

@@ -9,7 +9,7 @@ set_wire_rc -clock -layer Metal4
 # Metal2 and Metal3 keep 65% and 50% of their tracks for the cells' pins and short
 # hops, as the detailed router needs, and Metal1 keeps 90%. Over the macro block
 # and in the cell-free channel mouths only the small cut applies. The source select
-# band stands at a density of 0.25, so its cells need fewer tracks and it keeps
+# band stands at a density of 0.2, so its cells need fewer tracks and it keeps
 # 40% of Metal2 and 30% of Metal3. Inside the block Metal1 keeps 60%, since the
 # channels hold only the bank controllers at low density. A region's cut adds to
 # its layer's, so the layers get the cut of the block and the regions the rest.
