@@ -73,4 +73,4 @@ lists five slew misses at SRAM ``A_DIN`` pins (up to 1.14 ns against 0.60 ns) an
 which the electrical repair after the clock tree must clear. Hold, the clock tree and detailed routing
 were not run.
 
-Pictures: ``runs/pictures/layout-3-place.png`` and ``runs/pictures/layout-3-congestion.png``.
+Its pictures were replaced by those of layout 4.
