@@ -62,3 +62,5 @@ pnr = $(PNR) -exit $(1) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
 # $(call simulate,TOP,FILELIST,SEED): compiles and runs one bench run in four states; plusargs follow
 SIMULATOR := poppy
 simulate = $(SIMULATOR) sim -f $(2) --top $(1) --seed $(3)
+
+include tools/reset_x.mk tools/scan_shift.mk
