@@ -195,3 +195,42 @@ $(LAYOUT_DIR)/floorplan_check.txt: $(LAYOUT_DIR)/floorplan_check.sha
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+# Four-state reset check of the synthesized netlist
+.PHONY: reset-x
+
+RESET_X_DIR := build/reset_x
+RESET_X_NETLIST ?= $(SYNTH_NETLIST)
+RESET_X_RESULT := $(RESET_X_DIR)/result.txt
+
+reset-x: $(RESET_X_RESULT)
+	@cat $<
+
+$(RESET_X_DIR)/inputs.sha: FORCE | $(RESET_X_NETLIST)
+	$(call stamp,tb/reset_x_tb.sv tb/reset_x.f $(RESET_X_NETLIST),$(PDK_ROOT) $(value reset_x_simulate))
+
+$(RESET_X_RESULT): $(RESET_X_DIR)/inputs.sha
+	$(call reset_x_simulate,reset_x_tb,tb/reset_x.f,$(RESET_X_NETLIST),$(RESET_X_DIR)/reset_x.log)
+	tail -n 2 $(RESET_X_DIR)/reset_x.log > $@
+
+# Scan shift through every chain of the layout netlist
+.PHONY: scan-shift
+
+SCAN_SHIFT_DIR ?= build/scan_shift
+SCAN_SHIFT_NETLIST ?= $(LAYOUT_DIR)/7_grt.v
+SCAN_SHIFT_CHAINS ?= $(LAYOUT_DIR)/6_stitch_chains.txt
+SCAN_SHIFT_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(KIT)/sg13g2_sram/verilog/$(SRAM).v
+SCAN_SHIFT_RESULT := $(SCAN_SHIFT_DIR)/scan_shift.txt
+
+scan-shift: $(SCAN_SHIFT_RESULT)
+	@cat $<
+
+$(SCAN_SHIFT_DIR)/inputs.sha: FORCE | $(SCAN_SHIFT_NETLIST)
+	$(call stamp,$(SCAN_SHIFT_NETLIST) $(SCAN_SHIFT_CHAINS) scripts/scan_chains.py tb/scan_shift_tb.sv,$(SCAN_SHIFT_MODELS) \
+	  $(value scan_shift_simulate))
+
+$(SCAN_SHIFT_RESULT): $(SCAN_SHIFT_DIR)/inputs.sha
+	python3 scripts/scan_chains.py $(SCAN_SHIFT_CHAINS) --netlist $(SCAN_SHIFT_NETLIST) -o $(SCAN_SHIFT_DIR)/scan_chains.svh
+	$(call scan_shift_simulate,scan_shift_tb,$(SCAN_SHIFT_MODELS) $(SCAN_SHIFT_NETLIST) tb/scan_shift_tb.sv,$(SCAN_SHIFT_DIR),$(SCAN_SHIFT_DIR)/scan_shift.log)
+	grep -E "^ *[0-9]+  (clk|rx_clk)|^chain|^BENCH" $(SCAN_SHIFT_DIR)/scan_shift.log > $@

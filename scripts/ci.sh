@@ -31,10 +31,12 @@ step bench-four-state make bench-four-state
 step synthesis make synth cells
 step eco-points python3 scripts/eco_points.py build/synth/monohull.v --groups 3
 step equivalence make equiv
+step reset-x make reset-x
 
 # Layout at full size
 step layout make grt report pictures
 step equivalence-layout make equiv-layout
+step scan-shift make scan-shift
 step floorplan make floorplan-check
 step placed-slack python3 scripts/placed_check.py build/flow/report_place.txt
 step early signoff run signoff/monohull.toml --early build/flow/6_stitch.def --out build/signoff/ci_early
