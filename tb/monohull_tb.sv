@@ -157,7 +157,8 @@ module monohull_tb;
   endfunction
 
   // Reset state as the specification defines it: a side is in reset while its pin is low and
-  // until the second rising edge of its own clock after the pin rises.
+  // until the second rising edge of its own clock after the pin rises. In test_mode the reset
+  // synchronizers pass the pin, so a side leaves reset as the pin rises.
   bit core_side_reset = 1'b1;
   bit rx_side_reset = 1'b1;
 
@@ -308,11 +309,11 @@ module monohull_tb;
     clk_cycle = clk_cycle + 1;
     if (rst_n === 1'b1) begin
       if (core_edges < 1000000) core_edges = core_edges + 1;
-      if (core_edges == 2) begin
+      if (core_side_reset && core_edges >= (test_mode === 1'b1 ? 1 : 2)) begin
         core_side_reset = 1'b0;
         core_release_cycle = clk_cycle;
       end
-      if (tim_valid === 1'b1 && core_edges >= 3) note_announcement(tim_pulse_id, clk_cycle);
+      if (tim_valid === 1'b1 && core_edges >= (test_mode === 1'b1 ? 1 : 3)) note_announcement(tim_pulse_id, clk_cycle);
     end
     if (checks_on && veto_valid === 1'b1) veto_word_seen(veto_data, clk_cycle);
   end
@@ -321,7 +322,7 @@ module monohull_tb;
   always @(posedge rx_clk) begin
     if (rx_rst_n === 1'b1) begin
       if (rx_edges < 1000000) rx_edges = rx_edges + 1;
-      if (rx_edges == 2) rx_side_reset = 1'b0;
+      if (rx_side_reset && rx_edges >= (test_mode === 1'b1 ? 1 : 2)) rx_side_reset = 1'b0;
     end
     check_tready();
     links_posedge();
@@ -343,6 +344,7 @@ module monohull_tb;
 
   // Carried core reset at this rx_clk edge
   function automatic bit receiver_in_carried_reset();
+    if (test_mode === 1'b1) return rst_n !== 1'b1;
     return carried_reset && (rst_n !== 1'b1 || released_edges < 2 || core_side_reset);
   endfunction
 
@@ -351,6 +353,8 @@ module monohull_tb;
     if (!checks_on || rec_tready === 4'b0000) return;
     if (rx_side_reset)
       fail($sformatf("recN_tready %b high while the receiver side is in reset", rec_tready));
+    else if (test_mode === 1'b1 && rst_n !== 1'b1)
+      fail($sformatf("recN_tready %b high while rst_n is low in test_mode", rec_tready));
     else if (receiver_in_carried_reset() && (rst_n === 1'b1 || carried_edges >= 3))
       fail($sformatf("recN_tready %b high in the carried core reset (rst_n %b, %0d rx_clk edges after it fell, %0d after it rose)",
                      rec_tready, rst_n, carried_edges + 1, released_edges + 1));
@@ -1750,6 +1754,90 @@ module monohull_tb;
     end
     expect_register(ADDR_LATE_RECORDS, 64'h0, "reset_min, no record late since the last core reset");
     report_window("reset_min");
+    test_mode_resets(pulse);
+  endtask
+
+  // Resets at the minimum length in test_mode, where both reset synchronizers pass the pin
+  task automatic test_mode_resets(longint pulse);
+    int tag;
+    logic [63:0] value;
+
+    // rst_n falls one nanosecond before an rx_clk edge at which a record header is offered. In
+    // functional mode the carried reset may let that edge take the beat, in test_mode it may not.
+    $display("reset_min: rst_n in test_mode");
+    wait_links_idle(20000);
+    wait_cycles(SETTLE_CYCLES);
+    @(negedge clk);
+    test_mode = 1'b1;
+    wait_cycles(2);
+    pulse = pulse + 100;
+    tag = send_record(1, pulse, 0, random_features());
+    wait_for_point(tag, 0);
+    #1.0;
+    if (rec_tready !== 4'b1111) fail($sformatf("test_mode: recN_tready %b before the reset, expected all high", rec_tready));
+    rst_n = 1'b0;
+    #0.5;
+    if (rec_tready !== 4'b0000) fail($sformatf("test_mode: recN_tready %b just after rst_n fell, expected all low at once", rec_tready));
+    #31.5;
+
+    // The core leaves reset as the pin rises, so the first edge after it takes tim_valid.
+    @(negedge clk);
+    #0.5;
+    rst_n = 1'b1;
+    #0.1;
+    tim_valid = 1'b1;
+    tim_pulse_id = 48'(pulse);
+    @(negedge clk);
+    tim_valid = 1'b0;
+    wait_cycles(8);
+    @(negedge clk);
+    test_mode = 1'b0;
+    wait_sweep("after rst_n in test_mode");
+    expect_register(ADDR_STATUS, 64'h3, "after rst_n in test_mode, the shot announced at the first edge taken");
+    expect_register(ADDR_TIMING_ORDER, 64'h0, "after rst_n in test_mode");
+    expect_register(ADDR_SHOTS_CLOSED, 64'h0, "after rst_n in test_mode");
+    expect_register(ADDR_DEADLINE, 64'd8, "after rst_n in test_mode");
+    setup_model_free();
+    if (tag_discard[tag] || tag_state[tag] != TAG_COMPLETE) fail("test_mode: the record offered as rst_n fell was not taken whole after it");
+    model_free_shot(pulse, 16'h0004);
+    model_free_shots(pulse + 1, 2);
+    expect_register(ADDR_SHOTS_CLOSED, 64'd3, "after rst_n in test_mode, normal traffic");
+
+    // rx_rst_n alone in test_mode
+    $display("reset_min: rx_rst_n in test_mode");
+    pulse = last_accepted;
+    wait_links_idle(20000);
+    wait_cycles(SETTLE_CYCLES);
+    @(negedge clk);
+    test_mode = 1'b1;
+    wait_cycles(2);
+    @(negedge rx_clk);
+    #1.0;
+    rx_rst_n = 1'b0;
+    #0.5;
+    if (rec_tready !== 4'b0000 || rbk_tvalid !== 1'b0)
+      fail($sformatf("test_mode: recN_tready %b and rbk_tvalid %b just after rx_rst_n fell, expected low at once", rec_tready, rbk_tvalid));
+    #31.5;
+    rx_rst_n = 1'b1;
+
+    // Access in the first cycle after the reset
+    void'(send_record(2, pulse, 1, random_features()));
+    tag = send_read(ADDR_DEADLINE, 64'd1, 64'd1, 1'b1);
+    wait_cycles(8);
+    @(negedge clk);
+    test_mode = 1'b0;
+    wait_read(tag_read_index[tag], 4000);
+    wait_links_idle(20000);
+    wait_cycles(SETTLE_CYCLES);
+    expect_register(ADDR_SHOTS_CLOSED, 64'd3, "after rx_rst_n in test_mode, shots kept");
+    expect_register(group_address(0, OFFSET_CONTROL), 64'h101, "after rx_rst_n in test_mode, group settings kept");
+    expect_model_free(pulse);
+    announce(pulse + 1);
+    wait_cycles(8);
+    model_free_shots(pulse + 1, 2);
+    read_register(ADDR_SHOTS_CLOSED, value);
+    if (value !== 64'd6) fail($sformatf("after rx_rst_n in test_mode: SHOTS_CLOSED reads %h, expected 6", value));
+    expect_register(ADDR_LATE_RECORDS, 64'h0, "test_mode resets, no record late");
   endtask
 
   // Main
