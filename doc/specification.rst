@@ -421,9 +421,13 @@ are placed only R0 or MX, so that the horizontal Metal5 straps of the grid cross
 supply pins and the Metal5 over them runs east and west with the data. They are mirrored in pairs. The
 lower strip of a pair is MX with its pins on top, the upper one is R0 with its pins below, and both face
 a shared channel of 80 um (81.56 um once the strips sit on rows). Each of the four channels runs across
-both columns, holds the four bank controllers of its row and opens westward. The block is 1,649.92 x
-1,283.02 um and stays at least 40 um below the notch's south edge, where the veto pins and their buffers
-sit. Each strip has a placement halo of 4 um.
+both columns, holds the four bank controllers of its row and opens westward. The global router works on
+gcells of 7.2 um, and every pin edge keeps at least 1 um from the gcell boundary on its channel side.
+Otherwise the router counts the pins in a gcell that the strip nearly fills, and their wires overflow
+it (runs, layout 5). So pair 3 sits 1.38 um above its rows and the upper strips of pair 1 sit 0.82 um
+above theirs, which widens channel 1 to 82.38 um. The block is 1,649.92 x 1,284.40 um and stays at
+least 40 um below the notch's south edge, where the veto pins and their buffers sit. Each strip has a
+placement halo of 4 um.
 
 The western half holds the logic in the order of the data flow. The four ingress units, their FIFOs,
 the configuration port and the readback FIFO stand along the west edge beside their pins. The write

@@ -116,23 +116,48 @@ make_tracks TopMetal1
 set_routing_layers -signal Metal1-Metal5
 
 # Macro placement
+# The global router works on gcells of 7.2 um (15 Metal2 tracks) from the die's
+# origin. Where a pin edge lies less than 1 um from the gcell boundary on its
+# channel side, the router counts the pins in a gcell that the strip nearly fills
+# and overflows it, or blocks Metal4 in the channel's first gcell row. A lower strip
+# that close moves up past the boundary, and its upper strip with it so that the
+# channel keeps its width. An upper strip that close moves up, away from its channel.
 set east_x [snap_down [expr {$width - $margin_x - $strip_width}] $site_width]
 set west_x [snap_down [expr {$east_x - $column_gap - $strip_width}] $site_width]
+set gcell 7.2
+set pin_clearance 1.0
 set index 0
 foreach entry $macros {
   set pair [expr {$index / 4}]
   set x [expr {($index / 2) % 2 ? $east_x : $west_x}]
   set y [expr {$margin_y + $pair * $pair_pitch}]
+  set pin_edge [expr {$y + $strip_height}]
+  set lift [expr {[snap_up $pin_edge $gcell] - $pin_edge}]
+  if {$lift < $pin_clearance} {
+    set y [expr {round(($y + $lift + $pin_clearance) * $dbu) / double($dbu)}]
+  }
   set orientation MX
+  set channel_bottom($pair) [expr {$y + $strip_height}]
   if {$index % 2} {
     set y [expr {$y + $upper_offset}]
+    set drop [expr {$y - [snap_down $y $gcell]}]
+    if {$drop < $pin_clearance} {
+      set y [expr {round(($y - $drop + $pin_clearance) * $dbu) / double($dbu)}]
+    }
     set orientation R0
+    set channel_top($pair) $y
   }
   place_macro -macro_name [lindex $entry 0] -location [list $x $y] -orientation $orientation -exact
   [lindex $entry 1] setPlacementStatus FIRM
   incr index
 }
-set block_top [expr {$margin_y + $block_height}]
+for {set pair 0} {$pair < 4} {incr pair} {
+  puts [format "floorplan: channel %d from y %.2f to %.2f um" $pair $channel_bottom($pair) $channel_top($pair)]
+}
+set block_top [expr {$channel_top(3) + $strip_height}]
+if {$notch_y - $block_top < $notch_clearance} {
+  error [format "macro block top at %.2f um, less than %.0f um below the notch" $block_top $notch_clearance]
+}
 puts [format "floorplan: macro block x %.2f to %.2f, y %.2f to %.2f, %.2f um below the notch" \
   $west_x [expr {$east_x + $strip_width}] $margin_y $block_top [expr {$notch_y - $block_top}]]
 
@@ -202,8 +227,8 @@ set mouth 50.0
 set mouth_inner 200.0
 set gap_mouth_inner 100.0
 for {set pair 0} {$pair < 4} {incr pair} {
-  set bottom [expr {$margin_y + $pair * $pair_pitch + $strip_height}]
-  set top [expr {$margin_y + $pair * $pair_pitch + $upper_offset}]
+  set bottom $channel_bottom($pair)
+  set top $channel_top($pair)
   set blockage [odb::dbBlockage_create $block [expr {round(($west_x - $halo - $mouth) * $dbu)}] \
     [expr {round($bottom * $dbu)}] [expr {round(($west_x - $halo) * $dbu)}] [expr {round($top * $dbu)}]]
   $blockage setSoft

@@ -56,4 +56,4 @@ other pairs. The rest are single gcells of Metal1 at the west channel ends and M
 north of the band. The item stays in the pending list as ``floorplan_route_overflow``. Detailed
 routing, which decides whether these gcells matter, was not run.
 
-Pictures: ``runs/pictures/layout-4-place.png`` and ``runs/pictures/layout-4-congestion.png``.
+Its pictures were replaced by those of layout 5.

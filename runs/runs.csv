@@ -7,3 +7,4 @@ synth-groups-8,2026-12-23,b3957ee,synthesis,8,248518,0.36,,,,,,5640802,over the 
 layout-2,2026-12-23,b3957ee,global route,3,117672,-1.312,0.459,-144.141,,1950,,,flow of b3957ee; no setup repair at placement
 layout-3,2026-12-23,5e823d2,global route,3,117672,0.652,1.649,0,,216,,,placed with setup repair and the SRAM clock lead; overflow listed as floorplan_route_overflow
 layout-4,2026-12-23,594d60a,global route,3,117672,0.547,1.628,0,,65,,,band sized for a density of 0.2 and east channel ends cleared; overflow listed as floorplan_route_overflow
+layout-5,2026-12-23,cc245ba,global route,3,117672,0.614,1.634,0,,68,,,pin edges kept 1 um from the gcell boundaries (pair 3 and the upper strips of pair 1 moved up); Metal2 row at pair 3 gone; overflow listed as floorplan_route_overflow
