@@ -94,7 +94,7 @@ FORCE:
 # Each stage reads the database of the one before and writes its own, with a DEF for the open tools,
 # under LAYOUT_DIR. Its stamp holds the hashes of its scripts and input files and the text of its
 # settings, so a stage reruns only when one of them changes.
-.PHONY: floorplan scan pdn place grt report pictures floorplan-check
+.PHONY: floorplan scan pdn place grt cts route final report pictures floorplan-check
 
 LAYOUT_DIR ?= build/flow
 LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
@@ -118,13 +118,19 @@ $(eval $(call layout_stage,3_scan,flow/scan.tcl,$(LAYOUT_DIR)/2_pins.odb))
 $(eval $(call layout_stage,4_pdn,flow/pdn.tcl,$(LAYOUT_DIR)/3_scan.odb))
 $(eval $(call layout_stage,5_place,flow/place.tcl,$(LAYOUT_DIR)/4_pdn.odb $(LAYOUT_SDC)))
 $(eval $(call layout_stage,6_stitch,flow/stitch.tcl,$(LAYOUT_DIR)/5_place.odb))
-$(eval $(call layout_stage,7_grt,flow/grt.tcl,$(LAYOUT_DIR)/6_stitch.odb $(LAYOUT_SDC)))
+$(eval $(call layout_stage,7_grt,flow/grt.tcl,$(LAYOUT_DIR)/6_stitch.odb $(LAYOUT_SDC) flow/capacity.tcl))
+$(eval $(call layout_stage,8_cts,flow/cts.tcl,$(LAYOUT_DIR)/6_stitch.odb $(LAYOUT_SDC)))
+$(eval $(call layout_stage,9_route,flow/route.tcl,$(LAYOUT_DIR)/8_cts.odb $(LAYOUT_SDC) flow/capacity.tcl))
+$(eval $(call layout_stage,10_final,flow/final.tcl,$(LAYOUT_DIR)/9_route.odb $(LAYOUT_SDC)))
 
 floorplan: $(LAYOUT_DIR)/2_pins.odb
 scan: $(LAYOUT_DIR)/3_scan.odb
 pdn: $(LAYOUT_DIR)/4_pdn.odb
 place: $(LAYOUT_DIR)/6_stitch.odb
 grt: $(LAYOUT_DIR)/7_grt.odb
+cts: $(LAYOUT_DIR)/8_cts.odb
+route: $(LAYOUT_DIR)/9_route.odb
+final: $(LAYOUT_DIR)/10_final.odb
 
 # The global route stage also writes the netlist.
 $(LAYOUT_DIR)/7_grt.v: $(LAYOUT_DIR)/7_grt.odb ;
@@ -163,16 +169,56 @@ $(LAYOUT_DIR)/report.sha: FORCE $(LAYOUT_DIR)/6_stitch.odb $(LAYOUT_SDC)
 $(LAYOUT_DIR)/report_place.txt: $(LAYOUT_DIR)/report.sha
 	$(LAYOUT_ENV) $(call pnr,flow/report.tcl,$(LAYOUT_DIR)/report.log)
 
-# Pictures of the placed layout and of the global route's congestion
-pictures: $(LAYOUT_DIR)/congestion.png
+# Pictures of the layout and of the global route's congestion
+# Placed: the DEF and map of the global route stage. Routed: the final DEF and the
+# map of the routing stage's global route.
+.PHONY: routed-pictures
 
-$(LAYOUT_DIR)/pictures.sha: FORCE $(LAYOUT_DIR)/7_grt.odb
-	$(call stamp,flow/setup.tcl flow/pictures.tcl $(LAYOUT_DIR)/7_grt.def $(LAYOUT_DIR)/7_grt_congestion.map,$(LAYOUT_ENV))
+# $(call pictures,PREFIX,STAGE,MAP)
+define pictures
+$(LAYOUT_DIR)/$(1)_pictures.sha: FORCE $(LAYOUT_DIR)/$(2).def
+	$$(call stamp,flow/setup.tcl flow/pictures.tcl $(LAYOUT_DIR)/$(2).def $(LAYOUT_DIR)/$(3),$$(LAYOUT_ENV))
 
-$(LAYOUT_DIR)/congestion.png: $(LAYOUT_DIR)/pictures.sha
-	QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) $(OPENROAD) -no_init -exit flow/pictures.tcl > $(LAYOUT_DIR)/pictures.log 2>&1 \
-	  || { tail -n 30 $(LAYOUT_DIR)/pictures.log; exit 1; }
-	@grep "^picture:" $(LAYOUT_DIR)/pictures.log
+$(LAYOUT_DIR)/$(1)_congestion.png: $(LAYOUT_DIR)/$(1)_pictures.sha
+	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=$(2) PICTURE_MAP=$(3) PICTURE_PREFIX=$(1) $$(LAYOUT_ENV) \
+	  $$(OPENROAD) -no_init -exit flow/pictures.tcl > $(LAYOUT_DIR)/$(1)_pictures.log 2>&1 \
+	  || { tail -n 30 $(LAYOUT_DIR)/$(1)_pictures.log; exit 1; }
+	@grep "^picture:" $(LAYOUT_DIR)/$(1)_pictures.log
+endef
+
+$(eval $(call pictures,place,7_grt,7_grt_congestion.map))
+$(eval $(call pictures,routed,final,9_route_congestion.map))
+
+pictures: $(LAYOUT_DIR)/place_congestion.png
+routed-pictures: $(LAYOUT_DIR)/routed_congestion.png
+
+$(LAYOUT_DIR)/7_grt.def: $(LAYOUT_DIR)/7_grt.odb ;
+$(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/spares.csv: $(LAYOUT_DIR)/10_final.odb ;
+
+# Spare cells against their map, the chains and the final layout
+.PHONY: spare-check
+
+spare-check: $(LAYOUT_DIR)/spare_check.txt
+	@cat $<
+
+$(LAYOUT_DIR)/spare_check.txt: $(LAYOUT_DIR)/10_final.odb scripts/spare_check.py
+	python3 scripts/spare_check.py --map $(LAYOUT_DIR)/spares.csv --def $(LAYOUT_DIR)/final.def \
+	  --chains $(LAYOUT_DIR)/6_stitch_chains.txt > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+
+# Clock trees at both corners on extracted wires: insertion, port-register spread, SRAM lead
+.PHONY: clock-report
+
+EXTRACTION_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+CLOCK_REPORTS := $(LAYOUT_DIR)/clock_report_slow.txt $(LAYOUT_DIR)/clock_report_fast.txt
+
+clock-report: $(CLOCK_REPORTS)
+	@cat $^
+
+$(LAYOUT_DIR)/clock_report_%.txt: $(LAYOUT_DIR)/10_final.odb scripts/clock_report.tcl $(FUNC_SDC)
+	CHECK_DB=$(LAYOUT_DIR)/final.odb CHECK_SDC=$(firstword $(FUNC_SDC)) CHECK_CORNER=$* CHECK_RULES=$(EXTRACTION_RULES) \
+	  CHECK_OUT=$@.new $(call pnr,scripts/clock_report.tcl,$(LAYOUT_DIR)/clock_report_$*.log)
+	mv $@.new $@
 
 # Floorplan targets on the placed layout
 floorplan-check: $(LAYOUT_DIR)/floorplan_check.txt
@@ -234,3 +280,20 @@ $(SCAN_SHIFT_RESULT): $(SCAN_SHIFT_DIR)/inputs.sha
 	python3 scripts/scan_chains.py $(SCAN_SHIFT_CHAINS) --netlist $(SCAN_SHIFT_NETLIST) -o $(SCAN_SHIFT_DIR)/scan_chains.svh
 	$(call scan_shift_simulate,scan_shift_tb,$(SCAN_SHIFT_MODELS) $(SCAN_SHIFT_NETLIST) tb/scan_shift_tb.sv,$(SCAN_SHIFT_DIR),$(SCAN_SHIFT_DIR)/scan_shift.log)
 	grep -E "^ *[0-9]+  (clk|rx_clk)|^chain|^BENCH" $(SCAN_SHIFT_DIR)/scan_shift.log > $@
+
+# Routed layout against its targets: router markers, unrouted nets, slack on extracted wires
+.PHONY: route-check
+
+route-check: $(LAYOUT_DIR)/10_final.odb scripts/route_check.py signoff/pending
+	python3 scripts/route_check.py $(LAYOUT_DIR)/9_route_drc.rpt --final-log $(LAYOUT_DIR)/10_final.log \
+	  --def $(LAYOUT_DIR)/final.def --pending signoff/pending
+
+# Sign-off
+# The whole layout from a clean checkout to GDS, the project's own checks, then the sign-off
+# command on every check in both modes. Its verdict is the last line of its output.
+.PHONY: signoff own-checks
+
+own-checks: equiv equiv-layout reset-x scan-shift floorplan-check route-check spare-check clock-report routed-pictures
+
+signoff: own-checks
+	signoff run signoff/monohull.toml -j $(THREADS)

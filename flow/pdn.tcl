@@ -16,12 +16,13 @@ set_voltage_domain -power VDD -ground VSS
 # Core grid
 # Rails on Metal1 reach the TopMetal1 straps through via stacks, and the Metal5
 # straps join the TopMetal1 straps above them. The Metal5 straps run midway
-# between two rails, 20 rows apart, and stay at 1.4 um: from 1.6 um on, the stacks
-# of the rails beside them no longer fit (PDN-0179). TopMetal1 carries the block's
-# supply pins, and TopMetal2 is left to the chip.
+# between two rails, 20 rows apart, and stay at 1.2 um: the Metal5 pads of the
+# rails' stacks beside them then keep the 0.24 um that wide Metal5 needs, where a
+# 1.4 um strap left 0.18 um. TopMetal1 carries the block's supply pins, and
+# TopMetal2 is left to the chip.
 define_pdn_grid -name core -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer Metal5 -width 1.4 -pitch 75.6 -offset [expr {5.5 * 3.78 - 0.7}]
+add_pdn_stripe -grid core -layer Metal5 -width 1.2 -pitch 75.6 -offset [expr {5.5 * 3.78 - 0.6}]
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}

@@ -6,6 +6,116 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set chain_count 16
 
+# Spare cells
+# One cluster of the six spare types stands in every 150 um square of the die that
+# holds rows, channels included, on the longest row piece in the square, nearest
+# its middle. The clusters stand on legal sites and stay there, firm, while the
+# legalizer moves the cells they land on. Gate
+# inputs are tied low, two tie cells a cluster for the fanout limit. The spare
+# flop has its reset tied off and clocks on clk, ahead of the tree, so that the
+# tree gives it an ungated leaf, and the stitching below puts it on a chain.
+set spare_pitch 150.0
+set spare_types {
+  nand2 sg13g2_nand2_1 {A B}
+  nor2 sg13g2_nor2_1 {A B}
+  inv sg13g2_inv_1 {A}
+  mux2 sg13g2_mux2_1 {A0 A1 S}
+  a21o sg13g2_a21o_1 {A1 A2 B1}
+  flop sg13g2_sdfrbpq_1 {D}
+}
+set clock_net [[$block findBTerm clk] getNet]
+set scan_enable [[$block findBTerm scan_en] getNet]
+set die [$block getDieArea]
+set pitch [expr {round($spare_pitch * $dbu)}]
+set pieces [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  for {set west [expr {[$box xMin] / $pitch * $pitch}]} {$west < [$box xMax]} {incr west $pitch} {
+    set from [expr {max($west, [$box xMin])}]
+    set to [expr {min($west + $pitch, [$box xMax])}]
+    set square [list [expr {$west / $pitch}] [expr {[$box yMin] / $pitch}]]
+    dict lappend pieces $square [list [expr {$to - $from}] $from $to [$box yMin] [$box xMin] [$row getOrient]]
+  }
+}
+
+proc new_cell {master name x y} {
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+  $inst setOrient $::orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  if {$::in_band} {
+    $::band_group addInst $inst
+  }
+  return $inst
+}
+
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+
+# A square whose rows are only slivers beside the strips or the notch, too short
+# for a cluster, gets none. Clusters in the source select band join its group,
+# or the legalizer would push them out of it.
+set cluster_width 0
+foreach master {sg13g2_tielo sg13g2_tielo sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_mux2_1 sg13g2_a21o_1 \
+                sg13g2_sdfrbpq_1 sg13g2_tiehi} {
+  incr cluster_width [[[ord::get_db] findMaster $master] getWidth]
+}
+set band [lindex [[$block findRegion source_select] getBoundaries] 0]
+set band_group [$block findGroup source_select]
+
+set spares {}
+set sliver_squares 0
+dict for {square candidates} $pieces {
+  lassign $square column row
+  set middle [expr {$row * $pitch + $pitch / 2}]
+  set keyed [lmap piece $candidates {list [expr {abs([lindex $piece 3] - $middle)}] {*}$piece}]
+  set by_middle [lsort -integer -index 0 $keyed]
+  lassign [lrange [lindex [lsort -integer -decreasing -index 1 $by_middle] 0] 1 end] length from to y origin orient
+  if {$length < $cluster_width} {
+    incr sliver_squares
+    continue
+  }
+  set x [expr {$origin + ($from + ($to - $from - $cluster_width) / 2 - $origin) / $site_width * $site_width}]
+  set in_band [expr {$x >= [$band xMin] && $x < [$band xMax] && $y >= [$band yMin] && $y < [$band yMax]}]
+  set prefix "spare_${column}_${row}"
+  set low {}
+  foreach tie {0 1} {
+    set cell [new_cell sg13g2_tielo ${prefix}_tielo$tie $x $y]
+    set net [odb::dbNet_create $block ${prefix}_low$tie]
+    [$cell findITerm L_LO] connect $net
+    $cell setDoNotTouch 1
+    lappend low $net
+    incr x [[$cell getMaster] getWidth]
+  }
+  set tied 0
+  foreach {type master inputs} $spare_types {
+    set cell [new_cell $master ${prefix}_$type $x $y]
+    foreach pin $inputs {
+      [$cell findITerm $pin] connect [lindex $low [expr {$tied / 6}]]
+      incr tied
+    }
+    incr x [[$cell getMaster] getWidth]
+    if {$type ne "flop"} {
+      $cell setDoNotTouch 1
+    } else {
+      set high [new_cell sg13g2_tiehi ${prefix}_tiehi $x $y]
+      set net [odb::dbNet_create $block ${prefix}_high]
+      [$high findITerm L_HI] connect $net
+      [$cell findITerm RESET_B] connect $net
+      [$cell findITerm CLK] connect $clock_net
+      [$cell findITerm SCE] connect $scan_enable
+      $high setDoNotTouch 1
+    }
+    lappend spares [list $cell $type]
+  }
+  foreach net $low {
+    $net setDoNotTouch 1
+  }
+}
+global_connect
+detailed_placement
+check_placement
+puts "stitch: [llength $spares] spare cells in [expr {[dict size $pieces] - $sliver_squares}] squares, $sliver_squares squares of slivers without"
+
 # Follows a clock net back through buffers and clock gates to its port.
 proc clock_port {net} {
   global clock_of_net

@@ -23,8 +23,8 @@ step() {
 }
 
 # Function
-step model python3 -m pytest -q tests/test_model.py
-step function signoff run signoff/monohull.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_function
+step model python3 -m pytest -q tests/test_model.py scripts/test_spare_check.py
+step function signoff run signoff/monohull.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function
 step bench-four-state make bench-four-state
 
 # Synthesis and equivalence
@@ -40,6 +40,12 @@ step scan-shift make scan-shift
 step floorplan make floorplan-check
 step placed-slack python3 scripts/placed_check.py build/flow/report_place.txt
 step early signoff run signoff/monohull.toml --early build/flow/6_stitch.def --out build/signoff/ci_early
+
+# Clock trees, routing and GDS
+step routed make final routed-pictures
+step route-check python3 scripts/route_check.py build/flow/9_route_drc.rpt --final-log build/flow/10_final.log --def build/flow/final.def --pending signoff/pending
+step spare-check make spare-check
+step clock-report make clock-report
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,0 +1,124 @@
+# Clock tree figures at one corner: insertion and skew by clock, the spread of the
+# registers on port paths around their clock's mean arrival, and the SRAM clock lead.
+# Run by the router: CHECK_DB (database after the tree), CHECK_SDC, CHECK_CORNER
+# (slow or fast), CHECK_RULES (extraction rules for a routed database, else
+# placement estimates), CHECK_OUT.
+
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set sram RM_IHPSG13_1P_256x64_c2_bm_bist
+set corner $::env(CHECK_CORNER)
+set libraries [dict create \
+  slow [list sg13g2_stdcell_slow_1p08V_125C ${sram}_slow_1p08V_125C] \
+  fast [list sg13g2_stdcell_fast_1p32V_m40C ${sram}_fast_1p32V_m55C]]
+if {![dict exists $libraries $corner]} {
+  error "clock report: unknown corner $corner"
+}
+lassign [dict get $libraries $corner] cells macro
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef $kit/sg13g2_sram/lef/$sram.lef
+read_liberty $kit/sg13g2_stdcell/lib/$cells.lib
+read_liberty $kit/sg13g2_sram/lib/$macro.lib
+read_db $::env(CHECK_DB)
+set ::clock_tree_built 1
+read_sdc $::env(CHECK_SDC)
+set_propagated_clock [all_clocks]
+if {[info exists ::env(CHECK_RULES)] && $::env(CHECK_RULES) ne ""} {
+  extract_parasitics -ext_model_file $::env(CHECK_RULES) -for_timing
+} else {
+  set_wire_rc -signal -layer Metal3
+  set_wire_rc -clock -layer Metal4
+  estimate_parasitics -placement
+}
+
+# Arrival midway between early and late, as the port budgets count it
+proc arrival {pin clock} {
+  set head "($clock ^) r "
+  with_output_to_variable text [list report_arrival -digits 6 $pin]
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    error "clock report: no arrival of $clock at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+set out [open $::env(CHECK_OUT) w]
+proc say {line} {
+  puts $line
+  puts $::out $line
+}
+say "clock report at the $corner corner of $::env(CHECK_DB)"
+
+# Registers by clock
+set register_arrival [dict create]
+foreach clock {clk rx_clk} {
+  set times {}
+  foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    set cell [$pin instance]
+    if {[get_property $cell is_macro]} {
+      continue
+    }
+    set time [arrival $pin $clock]
+    dict set register_arrival [get_full_name $cell] $time
+    lappend times $time
+  }
+  if {![llength $times]} {
+    error "clock report: no registers on $clock"
+  }
+  set sorted [lsort -real $times]
+  dict set clock_mean $clock [mean $times]
+  say [format "%-7s registers %6d  insertion min %.3f mean %.3f max %.3f ns  skew %.3f ns" $clock [llength $times] \
+    [lindex $sorted 0] [mean $times] [lindex $sorted end] [expr {[lindex $sorted end] - [lindex $sorted 0]}]]
+}
+
+# Registers on port paths
+set groups {
+  clk {inputs {tim_*} outputs {veto_*}}
+  rx_clk {inputs {rec*_tdata* rec*_tvalid rec*_tlast rbk_tready} outputs {rec*_tready rbk_tdata* rbk_tvalid rbk_tlast}}
+}
+set worst_port 0.0
+dict for {clock sides} $groups {
+  set cells [dict create]
+  foreach pin [get_fanout -from [get_ports [dict get $sides inputs]] -endpoints_only -only_cells] {
+    set cell [get_full_name $pin]
+    if {[dict exists $register_arrival $cell]} {
+      dict set cells $cell 1
+    }
+  }
+  foreach pin [get_fanin -to [get_ports [dict get $sides outputs]] -startpoints_only -only_cells] {
+    set cell [get_full_name $pin]
+    if {[dict exists $register_arrival $cell]} {
+      dict set cells $cell 1
+    }
+  }
+  if {![dict size $cells]} {
+    error "clock report: no port registers found on $clock"
+  }
+  set offsets [lmap cell [dict keys $cells] {expr {[dict get $register_arrival $cell] - [dict get $clock_mean $clock]}}]
+  set sorted [lsort -real $offsets]
+  set far [expr {max(abs([lindex $sorted 0]), abs([lindex $sorted end]))}]
+  set worst_port [expr {max($worst_port, $far)}]
+  say [format "%-7s port registers %5d  from the mean %+.3f to %+.3f ns  farthest %.3f ns" $clock [dict size $cells] \
+    [lindex $sorted 0] [lindex $sorted end] $far]
+}
+
+# SRAM clock lead
+# The lead is the bank's register mean less its SRAM's clock arrival.
+set leads {}
+foreach pin [lsort -dictionary [lmap sram_pin [get_pins -hierarchical */A_CLK] {get_full_name $sram_pin}]] {
+  regexp {^(u_bank\[\d+\])} $pin -> bank
+  set times [dict values [dict filter $register_arrival key "[string map {\[ \\\[ \] \\\]} $bank].*"]]
+  set lead [expr {[mean $times] - [arrival [get_pins $pin] clk]}]
+  lappend leads $lead
+  say [format "lead %-9s %.3f ns over %d registers" $bank $lead [llength $times]]
+}
+if {[llength $leads] != 16} {
+  error "clock report: expected 16 SRAM clock pins, found [llength $leads]"
+}
+set sorted [lsort -real $leads]
+say [format "lead min %.3f mean %.3f max %.3f ns" [lindex $sorted 0] [mean $leads] [lindex $sorted end]]
+close $out
