@@ -215,9 +215,9 @@ CLOCK_REPORTS := $(LAYOUT_DIR)/clock_report_slow.txt $(LAYOUT_DIR)/clock_report_
 clock-report: $(CLOCK_REPORTS)
 	@cat $^
 
-$(LAYOUT_DIR)/clock_report_%.txt: $(LAYOUT_DIR)/10_final.odb scripts/clock_report.tcl $(FUNC_SDC)
+$(LAYOUT_DIR)/clock_report_%.txt: $(LAYOUT_DIR)/10_final.odb scripts/clock_report.tcl $(FUNC_SDC) signoff/pending
 	CHECK_DB=$(LAYOUT_DIR)/final.odb CHECK_SDC=$(firstword $(FUNC_SDC)) CHECK_CORNER=$* CHECK_RULES=$(EXTRACTION_RULES) \
-	  CHECK_OUT=$@.new $(call pnr,scripts/clock_report.tcl,$(LAYOUT_DIR)/clock_report_$*.log)
+	  CHECK_PENDING=signoff/pending CHECK_OUT=$@.new $(call pnr,scripts/clock_report.tcl,$(LAYOUT_DIR)/clock_report_$*.log)
 	mv $@.new $@
 
 # Floorplan targets on the placed layout

@@ -81,6 +81,7 @@ set groups {
   rx_clk {inputs {rec*_tdata* rec*_tvalid rec*_tlast rbk_tready} outputs {rec*_tready rbk_tdata* rbk_tvalid rbk_tlast}}
 }
 set worst_port 0.0
+set worst_port_clock ""
 dict for {clock sides} $groups {
   set cells [dict create]
   foreach pin [get_fanout -from [get_ports [dict get $sides inputs]] -endpoints_only -only_cells] {
@@ -121,4 +122,37 @@ if {[llength $leads] != 16} {
 }
 set sorted [lsort -real $leads]
 say [format "lead min %.3f mean %.3f max %.3f ns" [lindex $sorted 0] [mean $leads] [lindex $sorted end]]
+
+# Verdicts
+# The lead's bounds are the specification's (SRAM clock lead): at least 0.97 ns at
+# slow and 0.479 ns at fast for SRAM input hold, at most 3.3 ns at slow for DOUT
+# hold. Port registers keep within 0.5 ns of the mean, sign-off's bar with macros.
+# A failure whose key stands in CHECK_PENDING is printed as open.
+set pending {}
+if {[info exists ::env(CHECK_PENDING)]} {
+  set file [open $::env(CHECK_PENDING)]
+  foreach line [split [read $file] "\n"] {
+    if {[string trim $line] ne "" && ![string match "#*" $line]} {
+      lappend pending [lindex $line 0]
+    }
+  }
+  close $file
+}
+set bounds [dict create slow {0.97 3.3} fast {0.479 1.76}]
+lassign [dict get $bounds $corner] least most
+set failed 0
+foreach {key ok text} [list \
+  clock_sram_lead_$corner [expr {[lindex $sorted 0] >= $least && [lindex $sorted end] <= $most}] \
+    [format "SRAM lead %.3f to %.3f ns against %.3f to %.2f ns" [lindex $sorted 0] [lindex $sorted end] $least $most] \
+  clock_port_registers_$corner [expr {$worst_port <= 0.5}] \
+    [format "port registers at most %.3f ns from their mean against 0.5 ns" $worst_port]] {
+  set verdict [expr {$ok ? "PASS" : ([lsearch -exact $pending $key] >= 0 ? "OPEN" : "FAIL")}]
+  say "$verdict  $key: $text"
+  if {$verdict eq "FAIL"} {
+    incr failed
+  }
+}
 close $out
+if {$failed} {
+  error "clock report: $failed checks fail at the $corner corner"
+}
