@@ -424,8 +424,9 @@ a shared channel of 80 um (81.56 um once the strips sit on rows). Each of the fo
 both columns, holds the four bank controllers of its row and opens westward. The global router works on
 gcells of 7.2 um, and every pin edge keeps at least 1 um from the gcell boundary on its channel side.
 Otherwise the router counts the pins in a gcell that the strip nearly fills, and their wires overflow
-it (runs, layout 5). So pair 3 sits 1.38 um above its rows and the upper strips of pair 1 sit 0.82 um
-above theirs, which widens channel 1 to 82.38 um. The block is 1,649.92 x 1,284.40 um and stays at
+it (runs, layout 5). So pair 3 sits 1.38 um above its rows and the upper strips of pair 1 sit 0.38 um
+below theirs, which narrows channel 1 to 81.18 um. Raised instead, those strips came within 1 um of
+pair 2, and the P-well between the two N-wells broke rule NW.b1 (runs, layout 6). The block is 1,649.92 x 1,284.40 um and stays at
 least 40 um below the notch's south edge, where the veto pins and their buffers sit. Each strip has a
 placement halo of 4 um.
 

@@ -121,11 +121,14 @@ set_routing_layers -signal Metal1-Metal5
 # channel side, the router counts the pins in a gcell that the strip nearly fills
 # and overflows it, or blocks Metal4 in the channel's first gcell row. A lower strip
 # that close moves up past the boundary, and its upper strip with it so that the
-# channel keeps its width. An upper strip that close moves up, away from its channel.
+# channel keeps its width. An upper strip that close moves down 0.2 um past the
+# boundary into its channel. Moved up, it came within 1 um of the next pair, and
+# the P-well between the two strips' N-wells broke rule NW.b1 (1.8 um).
 set east_x [snap_down [expr {$width - $margin_x - $strip_width}] $site_width]
 set west_x [snap_down [expr {$east_x - $column_gap - $strip_width}] $site_width]
 set gcell 7.2
 set pin_clearance 1.0
+set upper_step 0.2
 set index 0
 foreach entry $macros {
   set pair [expr {$index / 4}]
@@ -142,7 +145,7 @@ foreach entry $macros {
     set y [expr {$y + $upper_offset}]
     set drop [expr {$y - [snap_down $y $gcell]}]
     if {$drop < $pin_clearance} {
-      set y [expr {round(($y - $drop + $pin_clearance) * $dbu) / double($dbu)}]
+      set y [expr {round(($y - $drop - $upper_step) * $dbu) / double($dbu)}]
     }
     set orientation R0
     set channel_top($pair) $y

@@ -65,6 +65,10 @@ foreach net [dict keys $tree_nets] {
 # and Metal1 is left to their pins.
 set_placement_padding -instances [get_cells -hierarchical u_bank*] -left 2 -right 2
 
+# Port buffers
+# Each switching port gets a buffer of its own, so that its outside sees one pin.
+buffer_ports -inputs -outputs
+
 # Global placement
 global_placement -timing_driven -density $density
 foreach net [dict keys $tree_nets] {
@@ -138,8 +142,11 @@ repair_design
 
 # Shared tie cells
 # The repair gives every tied SRAM pin a tie cell of its own, over 200 a bank,
-# which crowd the channel rows and their Metal1. Up to eight pins along one strip
-# share a tie cell instead, as the kit's fanout limit allows.
+# which crowd the channel rows and their Metal1. Up to eight pins within 40 um
+# along one strip share a tie cell instead, as the kit's fanout limit allows. A
+# tie cell drives its wire slowly: spread over the strip, a shared net had a
+# slew of 2.4 ns at the mask pins.
+set tie_reach [expr {40 * $dbu}]
 set shared_ties 0
 set srams [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq $sram_master ? $inst : [continue]}}]
 foreach inst $srams {
@@ -161,7 +168,9 @@ foreach inst $srams {
     set index 0
     foreach entry [lsort -integer -index 0 $entries] {
       lassign $entry x tie net iterm
-      if {$index % 8 == 0} {
+      if {$index % 8 == 0 || $x - $group_start > $tie_reach} {
+        set index 0
+        set group_start $x
         set shared_net $net
       } else {
         $iterm disconnect

@@ -15,7 +15,7 @@ source [file join [file dirname [info script]] capacity.tcl]
 global_route -allow_congestion -congestion_report_file $results/9_route_congestion.rpt -verbose
 write_congestion_map $results/9_route_congestion.map
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 0.1
 detailed_placement

@@ -246,9 +246,9 @@ dict for {clock members} $flops {
 
 # Stitching
 # Chains take the scan ports in order of where they start, west to east, as the
-# ports stand on the south edge. A scan output keeps the buffer at its pin, whose
-# input leaves the constant for the chain; a tie cell that drives the port itself
-# goes with its net.
+# ports stand on the south edge. A chain starts behind its scan input's buffer.
+# A scan output keeps the buffer at its pin, whose input leaves the constant for
+# the chain; a tie cell that drives the port itself goes with its net.
 proc output_net {inst} {
   set iterm [$inst findITerm Q]
   set net [$iterm getNet]
@@ -264,6 +264,10 @@ set index 0
 foreach chain [lsort -real -index 0 $chains] {
   lassign $chain start clock order
   set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set loads [lmap iterm [$previous getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+  if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[lindex $loads 0] getMaster] getName]]} {
+    set previous [[[lindex $loads 0] findITerm X] getNet]
+  }
   foreach inst $order {
     set scan_data [$inst findITerm SCD]
     $scan_data disconnect
