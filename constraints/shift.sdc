@@ -31,16 +31,6 @@ set_output_delay {*}$core -max 10.0 [get_ports scan_out[*]]
 set_output_delay {*}$core -min 0.0 [get_ports scan_out[*]]
 set_output_delay {*}$receiver -max 10.0 -add_delay [get_ports scan_out[*]]
 set_output_delay {*}$receiver -min 0.0 -add_delay [get_ports scan_out[*]]
-# Each scan input feeds a chain of one clock, and the tester drives it on that clock.
-set_false_path -from [get_clocks rx_clk] -through [get_ports scan_in[*]] -to [get_clocks clk]
-# The same holds for an rx_clk chain against a clk launch.
-set_false_path -from [get_clocks clk] -through [get_ports scan_in[*]] -to [get_clocks rx_clk]
-# Each scan output shifts on the clock of its chain's last flop, and the tester strobes it with that
-# clock. The crossing bounds of the common constraints, which name FIFO words and pointers, would
-# otherwise time a chain's last flop against the other clock's strobe.
-set_false_path -from [get_clocks rx_clk] -through [get_ports scan_out[*]] -to [get_clocks clk]
-# The same holds for a clk chain against the rx_clk strobe.
-set_false_path -from [get_clocks clk] -through [get_ports scan_out[*]] -to [get_clocks rx_clk]
 
 # Functional ports
 # In scan shift every flop takes its scan input, so the functional inputs reach no flop and the functional outputs

@@ -140,6 +140,82 @@ puts "place: $removed of [llength $placed_buffers] placement buffers taken out o
 estimate_parasitics -placement
 repair_design
 
+# Constant SRAM pins
+# Synthesis ties the mask pins high through an inverter, and the placement's
+# repairs grow that constant into trees of small inverters that cross the block,
+# with slews up to 3 ns at the pins. Each SRAM pin whose driver traces back
+# through buffers and inverters to a tie cell gets a tie cell of its own value,
+# and the cells left driving nothing go.
+proc constant_value {net} {
+  for {set inverted 0} {1} {} {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {$master in {sg13g2_tiehi sg13g2_tielo}} {
+      return [expr {($master eq "sg13g2_tiehi") ^ $inverted}]
+    }
+    if {![regexp {^sg13g2_(buf|inv)_} $master]} {
+      return ""
+    }
+    set inverted [expr {$inverted ^ [string match sg13g2_inv_* $master]}]
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+set retied 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal]} {
+      continue
+    }
+    set drivers [lmap driver [$net getITerms] {expr {[$driver isOutputSignal] ? [$driver getInst] : [continue]}}]
+    if {[llength [$net getITerms]] == 2 && [string match sg13g2_tie* [[[lindex $drivers 0] getMaster] getName]]} {
+      continue
+    }
+    set value [constant_value $net]
+    if {$value eq ""} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set tie [odb::dbInst_create $block [[ord::get_db] findMaster [expr {$value ? "sg13g2_tiehi" : "sg13g2_tielo"}]] \
+      [$inst getName]_tie_[incr retied]]
+    $tie setLocation $x $y
+    $tie setPlacementStatus PLACED
+    set tied [odb::dbNet_create $block [$tie getName]_net]
+    [$tie findITerm [expr {$value ? "L_HI" : "L_LO"}]] connect $tied
+    $iterm disconnect
+    $iterm connect $tied
+  }
+}
+for {set removed 1} {$removed} {} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^sg13g2_(buf_|inv_|tiehi|tielo)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+      continue
+    }
+    set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getNet] : [continue]}}] 0]
+    if {$output eq "" || $output eq "NULL" || ([llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0)} {
+      odb::dbInst_destroy $inst
+      if {$output ne "" && $output ne "NULL"} {
+        odb::dbNet_destroy $output
+      }
+      incr removed
+    }
+  }
+}
+puts "place: $retied constant SRAM pins given their own tie cells"
+
 # Shared tie cells
 # The repair gives every tied SRAM pin a tie cell of its own, over 200 a bank,
 # which crowd the channel rows and their Metal1. Up to eight pins within 40 um

@@ -23,10 +23,12 @@ check_placement
 global_route -start_incremental
 global_route -end_incremental -allow_congestion -congestion_report_file $results/9_route_congestion_repaired.rpt
 
-# Setup again
-# Hold buffers and the rerouted nets cost setup slack, on the reset nets most.
+# Setup and hold again
+# Hold buffers and the rerouted nets cost setup slack, on the reset nets most,
+# and that setup repair costs some hold slack back.
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement
 global_route -start_incremental

@@ -246,9 +246,31 @@ dict for {clock members} $flops {
 
 # Stitching
 # Chains take the scan ports in order of where they start, west to east, as the
-# ports stand on the south edge. A chain starts behind its scan input's buffer.
+# ports stand on the south edge.
 # A scan output keeps the buffer at its pin, whose input leaves the constant for
 # the chain; a tie cell that drives the port itself goes with its net.
+# A scan input had no load at placement, so it gets its port buffer here, and a
+# delay cell behind it: the first flop of a chain may sit on a late leaf, and the
+# first whole sign-off run found shift-mode hold misses of up to 0.44 ns there.
+# Both are kept from the repairs, which would take them out again.
+proc scan_input {port} {
+  set net [$port getNet]
+  set pin [lindex [$port getBPins] 0]
+  set box [$pin getBBox]
+  set previous $net
+  foreach master {sg13g2_buf_2 sg13g2_dlygate4sd3_1} suffix {buffer delay} {
+    set cell [odb::dbInst_create $::block [[ord::get_db] findMaster $master] "[string map {[ _ ] {}} [$port getName]]_$suffix"]
+    $cell setLocation [$box xMin] [$box yMin]
+    $cell setPlacementStatus PLACED
+    set output [odb::dbNet_create $::block "[string map {[ _ ] {}} [$port getName]]_${suffix}_out"]
+    [$cell findITerm A] connect $previous
+    [$cell findITerm X] connect $output
+    $cell setDoNotTouch 1
+    set previous $output
+  }
+  return $previous
+}
+
 proc output_net {inst} {
   set iterm [$inst findITerm Q]
   set net [$iterm getNet]
@@ -263,11 +285,7 @@ set report [open $results/6_stitch_chains.txt w]
 set index 0
 foreach chain [lsort -real -index 0 $chains] {
   lassign $chain start clock order
-  set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
-  set loads [lmap iterm [$previous getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
-  if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[lindex $loads 0] getMaster] getName]]} {
-    set previous [[[lindex $loads 0] findITerm X] getNet]
-  }
+  set previous [scan_input [$block findBTerm "scan_in\[$index\]"]]
   foreach inst $order {
     set scan_data [$inst findITerm SCD]
     $scan_data disconnect
@@ -295,5 +313,8 @@ foreach chain [lsort -real -index 0 $chains] {
   incr index
 }
 close $report
+
+detailed_placement
+check_placement
 
 write_stage 6_stitch

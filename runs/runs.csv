@@ -8,3 +8,5 @@ layout-2,2026-12-23,b3957ee,global route,3,117672,-1.312,0.459,-144.141,,1950,,,
 layout-3,2026-12-23,5e823d2,global route,3,117672,0.652,1.649,0,,216,,,placed with setup repair and the SRAM clock lead; overflow listed as floorplan_route_overflow
 layout-4,2026-12-23,594d60a,global route,3,117672,0.547,1.628,0,,65,,,band sized for a density of 0.2 and east channel ends cleared; overflow listed as floorplan_route_overflow
 layout-5,2026-12-23,cc245ba,global route,3,117672,0.614,1.634,0,,68,,,pin edges kept 1 um from the gcell boundaries (pair 3 and the upper strips of pair 1 moved up); Metal2 row at pair 3 gone; overflow listed as floorplan_route_overflow
+layout-6,2026-12-23,3dc6e03,whole sign-off,3,117656,-0.697,,-66.39,-1.593,,520,2682151,first GDS; sign-off FAIL: electrical slack drc; hold is the shift-mode worst; routed figures from the sign-off run
+layout-7,2026-12-23,4c7f737,whole sign-off,3,117656,-0.372,,-5.883,-0.442,101,0,2683742,port buffers and NW.b1 fixed; sign-off FAIL: slack clocks electrical constrained exceptions

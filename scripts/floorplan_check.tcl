@@ -399,8 +399,9 @@ if {[catch {
   }
 
   # Scan chains
-  # Each chain runs from scan_in[i] through scan data pins to scan_out[i], the last
-  # step maybe through the output's buffer. Clocks are traced back to their ports.
+  # Each chain runs from scan_in[i] through scan data pins to scan_out[i], the first
+  # step through the input's buffer and delay cell, the last maybe through the
+  # output's buffer. Clocks are traced back to their ports.
   proc clock_port {net} {
     if {[info exists ::clock_of_net($net)]} {
       return $::clock_of_net($net)
@@ -460,8 +461,9 @@ if {[catch {
           incr length
           set last $inst
           set next [[$inst findITerm Q] getNet]
-        } elseif {$pin eq "A" && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        } elseif {$pin eq "A" && [regexp {^sg13g2_(buf_|dlygate)} [[$inst getMaster] getName]]} {
           set output [[$inst findITerm X] getNet]
+          set through $output
           foreach bterm [$output getBTerms] {
             if {[$bterm getName] eq "scan_out\[$chain\]"} {
               set ended 1
@@ -469,6 +471,11 @@ if {[catch {
           }
         }
       }
+      # The scan input's buffer and delay cell stand ahead of the first flop.
+      if {$next eq "NULL" && !$ended && [info exists through]} {
+        set next $through
+      }
+      unset -nocomplain through
       set net $next
     }
     set clocks [lsort -unique $clocks]
