@@ -43,3 +43,25 @@ Own checks
        -0.680 ns setup and -0.150 ns hold (listed)
    * - Floorplan (``make floorplan-check``)
      - passes with one item listed: 98 gcells over capacity before the tree; utilization 61.6%
+
+Sign-off
+--------
+
+The whole run took 25 minutes and ended in SIGNOFF OPEN: 26 checks pass, and slack, clocks and
+electrical are open, each miss a row of ``signoff/pending``. ``runs/signoff-layout-8.txt`` is an
+excerpt of its report.
+
+* Pass: lock, design, size, bench, coverage (100% of lines and branches), mutants, gatesim, equiv,
+  rtl, structure, crossings, placement, macros, grid, routing, antenna, lvs, drc (main rules), power
+  (158.2 mW on the workload, 42.7 mW in the clock trees), ir (0.20%, 2.4 mV), corners, parasitics,
+  sdc, constrained, exceptions, goals.
+* Open, func: recovery -0.681 ns at slow (39 ends), setup -0.277 ns at slow (4 ends), hold -0.116 ns
+  at fast (15 ends).
+* Open, shift: scan ports timed against both clocks, scan_out setup -4.883 ns at slow (3 ends) and
+  scan_in hold -1.940 ns at slow (13 ends).
+* Open, electrical: two SRAM data pins over their slew limit (0.788 ns against 0.595 ns), 23 repair
+  buffers over their capacitance limit (worst 363 fF against 300 fF).
+* Open, clocks: 107 clock pins over 150 ps of slew at the typical corner (worst 270 ps).
+
+``make signoff`` holds this sequence as one target; this run was started by hand after ``make final``
+and the own checks, not through that target.
