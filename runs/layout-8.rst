@@ -1,7 +1,7 @@
 Layout 8: first pass with every miss listed
 ===========================================
 
-Flow of the commit that adds this record, on the netlist of layout 3 (commit b3957ee, 117,656 cells in
+Flow of commit 82f2266, on the netlist of layout 3 (commit b3957ee, 117,656 cells in
 the sign-off count), run with ``make final routed-pictures THREADS=8``. Then ``make spare-check
 clock-report route-check``, ``make grt floorplan-check`` and the whole ``signoff run
 signoff/monohull.toml -j 8 --record``, which rewrote ``runs/signoff.csv``.
