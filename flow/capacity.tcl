@@ -1,11 +1,10 @@
 # Layer capacity
 # Metal2 and Metal3 keep 65% and 50% of their tracks for the cells' pins and short
-# hops, as the detailed router needs, and Metal1 keeps 90%. Over the macro block
-# and in the cell-free channel mouths only the small cut applies. The source select
-# band stands at a density of 0.2, so its cells need fewer tracks and it keeps
-# 40% of Metal2 and 30% of Metal3. Inside the block Metal1 keeps 60%, since the
-# channels hold only the bank controllers at low density. A region's cut adds to
-# its layer's, so the layers get the cut of the block and the regions the rest.
+# hops, as the detailed router needs. Over the macro block and in the cell-free
+# channel mouths only the small cut applies. The source select band stands at a
+# density of 0.2, so its cells need fewer tracks and it keeps 40% of Metal2 and
+# 30% of Metal3. A region's cut adds to its layer's, so the layers get the cut of
+# the block and the regions the rest.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set block_west 1e12
@@ -43,18 +42,72 @@ foreach mouth [lsort -real -index 1 $mouths] {
 }
 lappend select_band [list $band_west $below $block_west $block_top]
 
+# Regions on the gcell grid
+# The router cuts every gcell that a region touches, so where two regions meet,
+# a row of gcells is cut twice: the band's west edge and the rows beside each
+# channel mouth overflowed so. Each box is snapped to the 7.2 um gcells from the
+# die's origin and stops one gcell short of its top, where the next region starts.
+set gcell 7.2
+proc on_gcells {box} {
+  set snapped [lmap value $box {expr {round($value / $::gcell) * $::gcell}}]
+  lassign $snapped x0 y0 x1 y1
+  set x1 [expr {min($x1, $::width)}]
+  set y1 [expr {min($y1, $::height) - $::gcell}]
+  if {$x1 <= $x0 || $y1 <= $y0} {
+    return {}
+  }
+  return [list $x0 $y0 [expr {$x1 - 0.001}] [expr {$y1 - 0.001}]]
+}
+
 set_routing_layers -signal Metal1-Metal5
 set block_cut 0.2
-set block_cut_metal1 0.6
-foreach {layer cut band_cut} {Metal1 0.9 0.9 Metal2 0.65 0.4 Metal3 0.5 0.3} {
-  set inside [expr {$layer eq "Metal1" ? $block_cut_metal1 : $block_cut}]
-  set_global_routing_layer_adjustment $layer $inside
+foreach {layer cut band_cut} {Metal2 0.65 0.4 Metal3 0.5 0.3} {
+  set_global_routing_layer_adjustment $layer $block_cut
   foreach box $around_block {
-    set_global_routing_region_adjustment $box -layer $layer -adjustment [expr {1 - (1 - $cut) / (1 - $inside)}]
+    set_global_routing_region_adjustment [on_gcells $box] -layer $layer \
+      -adjustment [expr {1 - (1 - $cut) / (1 - $block_cut)}]
   }
-  foreach box $select_band {
-    set_global_routing_region_adjustment $box -layer $layer -adjustment [expr {1 - (1 - $band_cut) / (1 - $inside)}]
+  foreach box [lmap box $select_band {expr {[llength [set snapped [on_gcells $box]]] ? $snapped : [continue]}}] {
+    set_global_routing_region_adjustment $box -layer $layer -adjustment [expr {1 - (1 - $band_cut) / (1 - $block_cut)}]
   }
+}
+
+# Metal1 over the rows
+# The rows' rails and the cells' pins take Metal1, so it keeps 90% of its tracks
+# over rows outside the macro block and 60% over the channels' rows, which hold
+# the bank controllers at a low density. Where no row stands (channel mouths, the
+# column gap, the strip above the block, the margins) it takes the block's cut.
+# Cut by region boxes over the whole core, it overflowed in the last gcells of
+# each channel's cleared mouth, where the pins' wires run to the first rows.
+set_global_routing_layer_adjustment Metal1 $block_cut
+set pieces {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend pieces [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+}
+set row_boxes {}
+set current {}
+foreach piece [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $pieces]]] {
+  lassign $piece x0 x1 y0 y1
+  if {[llength $current] && [lrange $current 0 1] eq [list $x0 $x1] && [lindex $current 3] == $y0} {
+    lset current 3 $y1
+  } else {
+    if {[llength $current]} {
+      lappend row_boxes $current
+    }
+    set current $piece
+  }
+}
+lappend row_boxes $current
+foreach box $row_boxes {
+  lassign $box x0 x1 y0 y1
+  set snapped [on_gcells [lmap value [list $x0 $y0 $x1 $y1] {expr {double($value) / $dbu}}]]
+  if {[llength $snapped] == 0} {
+    continue
+  }
+  set in_block [expr {$x0 >= $block_west * $dbu && $y1 <= $block_top * $dbu}]
+  set cut [expr {$in_block ? 0.6 : 0.9}]
+  set_global_routing_region_adjustment $snapped -layer Metal1 -adjustment [expr {1 - (1 - $cut) / (1 - $block_cut)}]
 }
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15

@@ -7,7 +7,8 @@ set_wire_rc -clock -layer Metal4
 
 source [file join [file dirname [info script]] capacity.tcl]
 
-global_route -allow_congestion -congestion_report_file $results/7_grt_congestion.rpt -verbose
+# The default of 50 rounds of rerouting stopped with gcells still over.
+global_route -allow_congestion -congestion_iterations 200 -congestion_report_file $results/7_grt_congestion.rpt -verbose
 write_guides $results/7_grt.guide
 write_verilog $results/7_grt.v
 

@@ -12,7 +12,7 @@ set_extraction_rules_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrc
 source [file join [file dirname [info script]] capacity.tcl]
 
 # Global route and repair
-global_route -allow_congestion -congestion_report_file $results/9_route_congestion.rpt -verbose
+global_route -allow_congestion -congestion_iterations 200 -congestion_report_file $results/9_route_congestion.rpt -verbose
 write_congestion_map $results/9_route_congestion.map
 estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 10
