@@ -22,15 +22,15 @@ set core [at_mean_arrival clk]
 set receiver [at_mean_arrival rx_clk]
 
 # Scan ports
-# Each chain runs on one clock, chosen at stitching, so every scan port is timed against both.
-set_input_delay {*}$core -max 10.0 [get_ports scan_in[*]]
-set_input_delay {*}$core -min 0.0 [get_ports scan_in[*]]
-set_input_delay {*}$receiver -max 10.0 -add_delay [get_ports scan_in[*]]
-set_input_delay {*}$receiver -min 0.0 -add_delay [get_ports scan_in[*]]
-set_output_delay {*}$core -max 10.0 [get_ports scan_out[*]]
-set_output_delay {*}$core -min 0.0 [get_ports scan_out[*]]
-set_output_delay {*}$receiver -max 10.0 -add_delay [get_ports scan_out[*]]
-set_output_delay {*}$receiver -min 0.0 -add_delay [get_ports scan_out[*]]
+# Each chain runs on one clock, and its ports are timed against that clock alone
+# (scan chains by clock).
+source [file join [file dirname [info script]] scan.tcl]
+foreach clock {clk rx_clk} launch [list $core $receiver] {
+  set_input_delay {*}$launch -max 10.0 [get_ports [scan_port_names scan_in $clock]]
+  set_input_delay {*}$launch -min 0.0 [get_ports [scan_port_names scan_in $clock]]
+  set_output_delay {*}$launch -max 10.0 [get_ports [scan_port_names scan_out $clock]]
+  set_output_delay {*}$launch -min 0.0 [get_ports [scan_port_names scan_out $clock]]
+}
 
 # Functional ports
 # In scan shift every flop takes its scan input, so the functional inputs reach no flop and the functional outputs

@@ -71,7 +71,7 @@ Ports
    * - ``scan_in[15:0]``
      - in
      -
-     - Scan chain inputs, unconnected in the RTL and joined by scan stitching
+     - Scan chain inputs, unconnected in the RTL and joined by scan stitching. Chains 0 to 2 shift on ``rx_clk``, 3 to 15 on ``clk``
    * - ``scan_out[15:0]``
      - out
      -

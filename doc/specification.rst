@@ -764,8 +764,11 @@ Scan, spares and the metal-only respin
 
 Every flop is a scan flop. The flops are swapped for their scan twins after the floorplan and stitched
 by location after a first global placement into 16 chains of near-equal length. No chain mixes ``clk``
-and ``rx_clk``, and no chain ends on the first stage of a synchronizer. The scan ports stand in the RTL,
-with ``scan_out`` driven low, and stitching rewires them.
+and ``rx_clk``, and no chain ends on the first stage of a synchronizer. Each clock gets chains in
+proportion to its flops: 3 of 16 for ``rx_clk`` at 4,145 of 24,106 scan flops. The ``rx_clk`` chains
+take ports 0 to 2 and the ``clk`` chains ports 3 to 15, so shift mode times each scan port against the
+clock of its own chain. Stitching stops if the flop counts ask for another split. The scan ports stand
+in the RTL, with ``scan_out`` driven low, and stitching rewires them.
 
 Spare cells make up at least 1% of the instances. They are placed as one cluster of each type on a grid
 of at most 150 um over every row, channels included, and the grid is made finer if that is needed to

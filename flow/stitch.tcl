@@ -4,7 +4,9 @@ read_db $results/5_place.odb
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set chain_count 16
+# Chain count and the receiver clock's share (scan chains by clock)
+source [file join [file dirname [info script]] .. constraints scan.tcl]
+set chain_count $scan_chain_count
 
 # Spare cells
 # One cluster of the six spare types stands in every 150 um square of the die that
@@ -185,22 +187,24 @@ proc first_stage {inst} {
 
 # Chains per clock
 # Each clock gets a share of the chains by its flop count, at least one, so the
-# chains stay near-equal and no chain mixes clocks.
+# chains stay near-equal and no chain mixes clocks. The shift mode's constraints
+# fix the receiver clock's share, so the stitching stops if the counts ask for
+# another.
 set total 0
 dict for {clock members} $flops {
   incr total [llength $members]
 }
-set shares [dict create]
-set given 0
-foreach clock [lsort [dict keys $flops]] {
-  set share [expr {max(1, int(round(double($chain_count) * [llength [dict get $flops $clock]] / $total)))}]
-  dict set shares $clock $share
-  incr given $share
+if {[lsort [dict keys $flops]] ne {clk rx_clk}} {
+  error "scan flops on clocks [dict keys $flops], expected clk and rx_clk"
 }
-set largest [lindex [lsort -command {apply {{a b} {
-  expr {[llength [dict get $::flops $a]] - [llength [dict get $::flops $b]]}
-}}} [dict keys $flops]] end]
-dict incr shares $largest [expr {$chain_count - $given}]
+set receiver_share [expr {max(1, int(round(double($chain_count) * [llength [dict get $flops rx_clk]] / $total)))}]
+if {$receiver_share != $receiver_scan_chains} {
+  error "rx_clk has [llength [dict get $flops rx_clk]] of $total scan flops, $receiver_share chains by count, \
+    but the constraints give it $receiver_scan_chains"
+}
+set shares [dict create rx_clk $receiver_scan_chains clk [expr {$chain_count - $receiver_scan_chains}]]
+puts [format "stitch: %d scan flops, %d on rx_clk in %d chains, %d on clk in %d chains" $total \
+  [llength [dict get $flops rx_clk]] $receiver_scan_chains [llength [dict get $flops clk]] [dict get $shares clk]]
 
 # Order by location
 # A clock's flops are cut into vertical slices of equal count, one per chain.
@@ -245,8 +249,9 @@ dict for {clock members} $flops {
 }
 
 # Stitching
-# Chains take the scan ports in order of where they start, west to east, as the
-# ports stand on the south edge.
+# The receiver clock's chains take the first scan ports and the core clock's the
+# rest, each clock's in order of where they start, west to east, as the ports
+# stand on the south edge.
 # A scan output keeps the buffer at its pin, whose input leaves the constant for
 # the chain; a tie cell that drives the port itself goes with its net.
 # A scan input had no load at placement, so it gets its port buffer here, and a
@@ -283,7 +288,11 @@ proc output_net {inst} {
 
 set report [open $results/6_stitch_chains.txt w]
 set index 0
-foreach chain [lsort -real -index 0 $chains] {
+set ordered {}
+foreach clock {rx_clk clk} {
+  lappend ordered {*}[lsort -real -index 0 [lsearch -all -inline -index 1 $chains $clock]]
+}
+foreach chain $ordered {
   lassign $chain start clock order
   set previous [scan_input [$block findBTerm "scan_in\[$index\]"]]
   foreach inst $order {
