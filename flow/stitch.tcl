@@ -254,16 +254,18 @@ dict for {clock members} $flops {
 # stand on the south edge.
 # A scan output keeps the buffer at its pin, whose input leaves the constant for
 # the chain; a tie cell that drives the port itself goes with its net.
-# A scan input had no load at placement, so it gets its port buffer here, and a
-# delay cell behind it: the first flop of a chain may sit on a late leaf, and the
-# first whole sign-off run found shift-mode hold misses of up to 0.44 ns there.
-# Both are kept from the repairs, which would take them out again.
+# A scan input had no load at placement, so it gets its port buffer here, and
+# three delay cells behind it (about 0.9 ns at the fast corner): the first flop of
+# a chain may sit on a late leaf, and shift-mode hold there missed by up to 0.44 ns
+# with none and 0.35 ns with one. All are kept from the repairs, which would take
+# them out again. Shift runs at 25 MHz, so the delay costs nothing.
 proc scan_input {port} {
   set net [$port getNet]
   set pin [lindex [$port getBPins] 0]
   set box [$pin getBBox]
   set previous $net
-  foreach master {sg13g2_buf_2 sg13g2_dlygate4sd3_1} suffix {buffer delay} {
+  foreach master {sg13g2_buf_2 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1} \
+    suffix {buffer delay_1 delay_2 delay_3} {
     set cell [odb::dbInst_create $::block [[ord::get_db] findMaster $master] "[string map {[ _ ] {}} [$port getName]]_$suffix"]
     $cell setLocation [$box xMin] [$box yMin]
     $cell setPlacementStatus PLACED
