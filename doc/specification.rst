@@ -344,6 +344,13 @@ reset, so no input accepts a transfer while either side of its FIFO is in reset.
 reset only by ``rx_rst_n``, so an answer that is being sent finishes. What each reset alone does, and
 its minimum length, are given in the interface specification, section Resets.
 
+The released reset must reach every register within one period, since recovery is timed like setup.
+The core reset has 18,578 loads over the whole die and the receiver reset 3,680. The layout builds
+each reset net of more than 64 loads as a balanced tree right after global placement, in clusters of
+at most eight loads with a buffer at each cluster's centre, four levels for the core reset, and keeps
+the repairs off it. Left to the repairs, the net was buffered along its Steiner tree, and the farthest
+registers sat behind 50 buffers in series and missed recovery by 0.68 ns (layout 8).
+
 .. list-table::
    :header-rows: 1
    :widths: 14 14 14 58

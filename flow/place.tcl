@@ -33,8 +33,8 @@ puts [format "place: cells %.0f um2 in rows of %.0f um2, density target %.2f" $c
 # Reset trees
 # The placer's timing repair rebuilds the reset nets, whose recovery paths reach
 # every flop, a little on each pass and leaves chains of sixty buffers to the far
-# banks. They stay as synthesis wrote them until the electrical repair below
-# builds their trees.
+# banks. They stay as synthesis wrote them until their trees are built after
+# global placement.
 proc reset_tree {net} {
   global tree_nets
   if {[dict exists $tree_nets $net]} {
@@ -74,6 +74,169 @@ global_placement -timing_driven -density $density
 foreach net [dict keys $tree_nets] {
   $net setDoNotTouch 0
 }
+
+# Reset buffer trees
+# Left to the repairs, a reset net is buffered along its Steiner tree, which
+# snakes across the die, and its far registers sit behind fifty buffers in
+# series and miss recovery. Each reset net of more than 64 loads is built here
+# instead as a balanced tree: its loads are cut by location into clusters of at
+# most eight, the kit's fanout limit, with a buffer at each cluster's centroid,
+# and so on up to the root. The buffers and the inner nets are then kept from
+# the repairs, which would string them again, and the root net alone is left to
+# the electrical repair for its repeaters. A buffer whose loads all lie in the
+# source select band joins its group, or the legalizer would push it out and
+# leave a long leaf net.
+set reset_fanout 8
+set reset_minimum_loads 64
+
+proc reset_root {net} {
+  while {1} {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+proc reset_loads {net} {
+  global reset_old_buffers
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set output [$inst findITerm X]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]
+        && [$output getNet] ne "NULL" && [llength [[$output getNet] getBTerms]] == 0} {
+      lappend reset_old_buffers $inst
+      lappend loads {*}[reset_loads [$output getNet]]
+    } else {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# Cuts a list of {x y pin group} across its longer side into groups of at most
+# size, each cut at a multiple of size, so the groups come out nearly full.
+proc location_groups {points size} {
+  set count [llength $points]
+  if {$count <= $size} {
+    return [list $points]
+  }
+  set xs [lsort -real [lmap point $points {lindex $point 0}]]
+  set ys [lsort -real [lmap point $points {lindex $point 1}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set sorted [lsort -real -index $axis $points]
+  set groups [expr {($count + $size - 1) / $size}]
+  set cut [expr {$size * ($groups / 2)}]
+  return [concat [location_groups [lrange $sorted 0 [expr {$cut - 1}]] $size] \
+    [location_groups [lrange $sorted $cut end] $size]]
+}
+
+set reset_roots [dict create]
+foreach inst [$block getInsts] {
+  set reset [$inst findITerm RESET_B]
+  if {$reset ne "NULL" && [$reset getNet] ne "NULL"} {
+    dict set reset_roots [reset_root [$reset getNet]] 1
+  }
+}
+
+set buffer_width [[[ord::get_db] findMaster sg13g2_buf_16] getWidth]
+set reset_buffers {}
+foreach root [dict keys $reset_roots] {
+  set reset_old_buffers {}
+  set loads [reset_loads $root]
+  if {[llength $loads] <= $reset_minimum_loads} {
+    continue
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  foreach inst $reset_old_buffers {
+    set output [[$inst findITerm X] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+
+  set prefix reset_tree_[string trim [regsub -all {[^A-Za-z0-9]+} [$root getName] _] _]
+  set points [lmap iterm $loads {lassign [$iterm getAvgXY] found x y; list $x $y $iterm [[$iterm getInst] getGroup]}]
+  set level 0
+  while {[llength $points] > $reset_fanout} {
+    incr level
+    set master [[ord::get_db] findMaster [expr {$level == 1 ? "sg13g2_buf_4" : "sg13g2_buf_16"}]]
+    set next {}
+    set index 0
+    foreach group [location_groups $points $reset_fanout] {
+      set x [expr {round([tcl::mathop::+ {*}[lmap point $group {lindex $point 0}]] / double([llength $group]))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / double([llength $group]))}]
+      set name ${prefix}_level${level}_$index
+      set buffer [odb::dbInst_create $block $master $name]
+      $buffer setLocation [expr {$x - $buffer_width / 2}] $y
+      $buffer setPlacementStatus PLACED
+      set net [odb::dbNet_create $block ${name}_out]
+      [$buffer findITerm X] connect $net
+      foreach point $group {
+        [lindex $point 2] connect $net
+      }
+      set load_groups [lsort -unique [lmap point $group {lindex $point 3}]]
+      if {[llength $load_groups] == 1 && $load_groups ne "NULL"} {
+        $load_groups addInst $buffer
+      }
+      lappend next [list $x $y [$buffer findITerm A] [$buffer getGroup]]
+      lappend reset_buffers [list $buffer $net $level]
+      incr index
+    }
+    set points $next
+  }
+  foreach point $points {
+    [lindex $point 2] connect $root
+  }
+  puts "place: reset tree on [$root getName], [llength $loads] loads in $level levels,\
+    [llength $reset_old_buffers] old buffers taken out"
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Leaf buffers take a buf_8 where their cluster's wire is long. A tree net is
+# kept from the repairs only once it meets slew and capacitance with margin.
+set leaf_load_limit 0.080
+set tree_slew_limit 0.6
+set tree_load_limit 1.0
+set worst_slew 0.0
+set open_nets 0
+set long_leaves {}
+foreach entry $reset_buffers {
+  lassign $entry buffer net level
+  if {$level == 1 && [get_property [get_nets [$net getName]] capacitance] > $leaf_load_limit} {
+    lappend long_leaves $buffer
+  }
+}
+foreach buffer $long_leaves {
+  $buffer swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+}
+estimate_parasitics -placement
+foreach entry $reset_buffers {
+  lassign $entry buffer net level
+  $buffer setDoNotTouch 1
+  set slew [tcl::mathfunc::max {*}[lmap pin [get_pins -of_objects [get_nets [$net getName]]] {get_property $pin slew_max}]]
+  set worst_slew [expr {max($worst_slew, $slew)}]
+  set capacitance [get_property [get_nets [$net getName]] capacitance]
+  if {$slew < $tree_slew_limit && $capacitance < $tree_load_limit} {
+    $net setDoNotTouch 1
+  } else {
+    incr open_nets
+  }
+}
+puts [format "place: %d reset tree buffers, %d leaves of buf_8, worst slew %.3f ns, %d tree nets left to the repairs" \
+  [llength $reset_buffers] [llength $long_leaves] $worst_slew $open_nets]
 
 # Buffer chains
 # On other nets the same repair strings its buffers into chains, a dozen long on
