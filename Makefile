@@ -94,7 +94,7 @@ FORCE:
 # Each stage reads the database of the one before and writes its own, with a DEF for the open tools,
 # under LAYOUT_DIR. Its stamp holds the hashes of its scripts and input files and the text of its
 # settings, so a stage reruns only when one of them changes.
-.PHONY: floorplan scan pdn place grt cts route final report pictures floorplan-check
+.PHONY: floorplan scan pdn place grt cts route eco final report pictures floorplan-check
 
 LAYOUT_DIR ?= build/flow
 LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
@@ -106,7 +106,7 @@ LAYOUT_ENV = FLOW_RESULTS=$(LAYOUT_DIR) FLOW_THREADS=$(THREADS) FLOW_NETLIST=$(L
 # $(call layout_stage,STAGE,SCRIPT,INPUTS)
 define layout_stage
 $(LAYOUT_DIR)/$(1).sha: FORCE $(3)
-	$$(call stamp,flow/setup.tcl $(2) $(3),$$(LAYOUT_ENV))
+	$$(call stamp,flow/setup.tcl tools/layout.tcl $(2) $(3),$$(LAYOUT_ENV))
 
 $(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).sha
 	$$(LAYOUT_ENV) $$(call pnr,$(2),$(LAYOUT_DIR)/$(1).log)
@@ -121,7 +121,8 @@ $(eval $(call layout_stage,6_stitch,flow/stitch.tcl,$(LAYOUT_DIR)/5_place.odb co
 $(eval $(call layout_stage,7_grt,flow/grt.tcl,$(LAYOUT_DIR)/6_stitch.odb $(LAYOUT_SDC) flow/capacity.tcl))
 $(eval $(call layout_stage,8_cts,flow/cts.tcl,$(LAYOUT_DIR)/6_stitch.odb $(LAYOUT_SDC)))
 $(eval $(call layout_stage,9_route,flow/route.tcl,$(LAYOUT_DIR)/8_cts.odb $(LAYOUT_SDC) flow/capacity.tcl))
-$(eval $(call layout_stage,10_final,flow/final.tcl,$(LAYOUT_DIR)/9_route.odb $(LAYOUT_SDC)))
+$(eval $(call layout_stage,9_eco,flow/eco.tcl,$(LAYOUT_DIR)/9_route.odb $(LAYOUT_SDC) flow/capacity.tcl))
+$(eval $(call layout_stage,10_final,flow/final.tcl,$(LAYOUT_DIR)/9_eco.odb $(LAYOUT_SDC)))
 
 floorplan: $(LAYOUT_DIR)/2_pins.odb
 scan: $(LAYOUT_DIR)/3_scan.odb
@@ -130,6 +131,7 @@ place: $(LAYOUT_DIR)/6_stitch.odb
 grt: $(LAYOUT_DIR)/7_grt.odb
 cts: $(LAYOUT_DIR)/8_cts.odb
 route: $(LAYOUT_DIR)/9_route.odb
+eco: $(LAYOUT_DIR)/9_eco.odb
 final: $(LAYOUT_DIR)/10_final.odb
 
 # The global route stage also writes the netlist.
@@ -215,7 +217,7 @@ CLOCK_REPORTS := $(LAYOUT_DIR)/clock_report_slow.txt $(LAYOUT_DIR)/clock_report_
 clock-report: $(CLOCK_REPORTS)
 	@cat $^
 
-$(LAYOUT_DIR)/clock_report_%.txt: $(LAYOUT_DIR)/10_final.odb scripts/clock_report.tcl $(FUNC_SDC) signoff/pending
+$(LAYOUT_DIR)/clock_report_%.txt: $(LAYOUT_DIR)/10_final.odb scripts/clock_report.tcl tools/layout.tcl $(FUNC_SDC) signoff/pending
 	CHECK_DB=$(LAYOUT_DIR)/final.odb CHECK_SDC=$(firstword $(FUNC_SDC)) CHECK_CORNER=$* CHECK_RULES=$(EXTRACTION_RULES) \
 	  CHECK_PENDING=signoff/pending CHECK_OUT=$@.new $(call pnr,scripts/clock_report.tcl,$(LAYOUT_DIR)/clock_report_$*.log)
 	mv $@.new $@
@@ -285,7 +287,7 @@ $(SCAN_SHIFT_RESULT): $(SCAN_SHIFT_DIR)/inputs.sha
 .PHONY: route-check
 
 route-check: $(LAYOUT_DIR)/10_final.odb scripts/route_check.py signoff/pending
-	python3 scripts/route_check.py $(LAYOUT_DIR)/9_route_drc.rpt --final-log $(LAYOUT_DIR)/10_final.log \
+	python3 scripts/route_check.py $(LAYOUT_DIR)/9_eco_drc.rpt --final-log $(LAYOUT_DIR)/10_final.log \
 	  --def $(LAYOUT_DIR)/final.def --pending signoff/pending
 
 # Sign-off
@@ -296,4 +298,4 @@ route-check: $(LAYOUT_DIR)/10_final.odb scripts/route_check.py signoff/pending
 own-checks: equiv equiv-layout reset-x scan-shift floorplan-check route-check spare-check clock-report routed-pictures
 
 signoff: own-checks
-	signoff run signoff/monohull.toml -j $(THREADS)
+	signoff run signoff/monohull.toml -j $(THREADS) --record

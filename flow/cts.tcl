@@ -17,14 +17,68 @@ repair_design
 # Clock trees
 # Leaves drive eight pins at most, the kit's fanout limit. The ideal latency on
 # the SRAM clock pins is built as skew, which gives them their own early branch.
-clock_tree_synthesis -latency_as_skew -sink_clustering_size 8
+build_clock_trees -sink_clustering_size 8
 set ::clock_tree_built 1
+
+# Leaf buffers beside their sinks
+# The tree builder leaves about 220 leaf buffers, most of them the source select's,
+# up to 450 um from their registers, out in the channels, and the routed leaf wires
+# then pass 150 ps of clock slew at the typical corner. A leaf buffer that stands
+# farther than 100 um from the middle of its registers is moved there, into the
+# group that most of them belong to, so that the repairs keep it there.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set leaf_reach [expr {100 * $dbu}]
+set moved_leaves 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]]} {
+    continue
+  }
+  set output [lsearch -inline -exact -index 1 [lmap iterm [$inst getITerms] {list $iterm [$iterm getIoType]}] OUTPUT]
+  if {$output eq "" || [[lindex $output 0] getNet] eq "NULL"} {
+    continue
+  }
+  set sinks {}
+  set macro_leaf 0
+  foreach iterm [[[lindex $output 0] getNet] getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend sinks [$iterm getInst]
+      set macro_leaf [expr {$macro_leaf || [[[$iterm getInst] getMaster] isBlock]}]
+    }
+  }
+  if {![llength $sinks] || $macro_leaf} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach sink $sinks {
+    set box [$sink getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set middle_x [expr {$sum_x / [llength $sinks]}]
+  set middle_y [expr {$sum_y / [llength $sinks]}]
+  set box [$inst getBBox]
+  set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $middle_x) + abs(([$box yMin] + [$box yMax]) / 2 - $middle_y)}]
+  if {$distance <= $leaf_reach} {
+    continue
+  }
+  $inst setLocation [expr {$middle_x - [$box dx] / 2}] [expr {$middle_y - [$box dy] / 2}]
+  set groups [lmap sink $sinks {expr {[$sink getGroup] ne "NULL" ? [[$sink getGroup] getName] : [continue]}}]
+  if {[llength $groups] * 2 > [llength $sinks] && [$inst getGroup] eq "NULL"} {
+    [$block findGroup [lindex [lsort $groups] [expr {[llength $groups] / 2}]]] addInst $inst
+  }
+  incr moved_leaves
+}
+puts "cts: moved $moved_leaves leaf buffers beside their registers"
+detailed_placement
+check_placement
 
 # Port budgets now count from the mean arrival at the registers.
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
-report_clock_latency -clock clk
-report_clock_latency -clock rx_clk
+report_clock_latency -clocks clk
+report_clock_latency -clocks rx_clk
 
 # Repair at both corners
 # Hold into the SRAMs needs a margin of 0.1 ns at the fast corner, where the

@@ -1,7 +1,7 @@
 set flow_corners {slow fast}
 source [file join [file dirname [info script]] setup.tcl]
 
-read_db $results/9_route.odb
+read_db $results/9_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set block [ord::get_db_block]
@@ -76,13 +76,12 @@ write_verilog $results/final.v
 # GDS
 # The SRAM's layout names four edge cells of its bit array that the kit ships
 # empty.
-write_gds -tech $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyt \
-  -cells [list $kit/sg13g2_stdcell/gds/sg13g2_stdcell.gds $kit/sg13g2_sram/gds/$sram_master.gds] \
-  -allow_empty {^RM_IHPSG13_1P_BITKIT_16x2_} \
-  $results/final.gds
+write_layout_gds $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyt \
+  [list $kit/sg13g2_stdcell/gds/sg13g2_stdcell.gds $kit/sg13g2_sram/gds/$sram_master.gds] \
+  {^RM_IHPSG13_1P_BITKIT_16x2_} $results/final.gds
 
 # Timing on extracted wires
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules -for_timing
+extract_routed $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 report_wns
 report_tns
 report_worst_slack -min

@@ -7,7 +7,7 @@ read_sdc $::env(FLOW_SDC)
 set_wire_rc -signal -layer Metal3
 set_wire_rc -clock -layer Metal4
 set_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
-set_extraction_rules_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+use_extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 source [file join [file dirname [info script]] capacity.tcl]
 
@@ -42,6 +42,6 @@ report_worst_slack -min
 # The router cures antenna violations at its end, with diodes where bridges
 # cannot serve.
 detailed_route -output_drc $results/9_route_drc.rpt -verbose 1
-check_wiring
+check_routed_wires
 
 write_stage 9_route

@@ -5,6 +5,7 @@ set results $::env(FLOW_RESULTS)
 set sram_master RM_IHPSG13_1P_256x64_c2_bm_bist
 file mkdir $results
 set_thread_count $::env(FLOW_THREADS)
+source [file join [file dirname [info script]] .. tools layout.tcl]
 
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef

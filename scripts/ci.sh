@@ -43,7 +43,7 @@ step early signoff run signoff/monohull.toml --early build/flow/6_stitch.def --o
 
 # Clock trees, routing and GDS
 step routed make final routed-pictures
-step route-check python3 scripts/route_check.py build/flow/9_route_drc.rpt --final-log build/flow/10_final.log --def build/flow/final.def --pending signoff/pending
+step route-check python3 scripts/route_check.py build/flow/9_eco_drc.rpt --final-log build/flow/10_final.log --def build/flow/final.def --pending signoff/pending
 step spare-check make spare-check
 step clock-report make clock-report
 

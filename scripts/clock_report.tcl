@@ -4,6 +4,8 @@
 # (slow or fast), CHECK_RULES (extraction rules for a routed database, else
 # placement estimates), CHECK_OUT.
 
+source [file join [file dirname [info script]] .. tools layout.tcl]
+
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set sram RM_IHPSG13_1P_256x64_c2_bm_bist
 set corner $::env(CHECK_CORNER)
@@ -24,7 +26,7 @@ set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]
 if {[info exists ::env(CHECK_RULES)] && $::env(CHECK_RULES) ne ""} {
-  extract_parasitics -ext_model_file $::env(CHECK_RULES) -for_timing
+  extract_routed $::env(CHECK_RULES)
 } else {
   set_wire_rc -signal -layer Metal3
   set_wire_rc -clock -layer Metal4

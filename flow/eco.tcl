@@ -1,0 +1,97 @@
+set flow_corners {slow fast}
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $results/9_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_wire_rc -signal -layer Metal3
+set_wire_rc -clock -layer Metal4
+set_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
+set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+source [file join [file dirname [info script]] capacity.tcl]
+
+# Master, place and orientation of every cell
+proc cell_places {} {
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $places
+}
+
+# Routes the cells that changed since PLACES were taken
+# Unchanged cells are locked while the changed ones are legalized. Every net on a
+# pin of a new, resized or moved cell loses its wires and is routed again.
+proc route_changes {places drc_report} {
+  set block [ord::get_db_block]
+  set unchanged [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places $name] && [dict get $places $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+      dict set unchanged $name [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  dict for {name status} $unchanged {
+    [$block findInst $name] setPlacementStatus $status
+  }
+  check_placement
+
+  set changed_nets [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places $name] && [dict get $places $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed_nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $changed_nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: [dict size $changed_nets] nets routed again"
+  global_route -end_incremental -allow_congestion
+  detailed_route -output_drc $drc_report -verbose 1
+
+  extract_routed $::extraction_rules
+  report_wns
+  report_tns
+  report_worst_slack -min
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+# Routed state
+extract_routed $extraction_rules
+report_wns
+report_tns
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Electrical repair on extracted wires
+# The route stage repairs on global-route estimates, and its last hold and setup
+# passes resize and buffer after its electrical repair: long detours of the detailed
+# route, such as Metal1 round a strip's end, are seen only here. The margins cover
+# sign-off's maximum RC at slow, about 11% above the rules used here.
+set places [cell_places]
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+route_changes $places $results/9_eco_electrical_drc.rpt
+
+# Setup touch-up
+# The new buffers on the core reset's long wires read up to 0.16 ns slower once
+# routed and extracted than their estimates, so setup is repaired on the routed
+# wires in a round of its own.
+set places [cell_places]
+global_route -start_incremental
+repair_timing -setup -repair_tns 100
+route_changes $places $results/9_eco_drc.rpt
+
+write_stage 9_eco
