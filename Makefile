@@ -197,6 +197,24 @@ routed-pictures: $(LAYOUT_DIR)/routed_congestion.png
 $(LAYOUT_DIR)/7_grt.def: $(LAYOUT_DIR)/7_grt.odb ;
 $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/spares.csv: $(LAYOUT_DIR)/10_final.odb ;
 
+# Active and metal fill
+# Filler shapes go into the top cell of a copy of the final GDS, on the layers under the kit's
+# minimum density and in the tiles under their target. The log holds each layer's density before
+# and after.
+.PHONY: fill
+
+FILLED_GDS := $(LAYOUT_DIR)/final_filled.gds
+
+fill: $(FILLED_GDS)
+
+$(LAYOUT_DIR)/fill.sha: FORCE $(LAYOUT_DIR)/final.gds
+	$(call stamp,scripts/fill.py $(LAYOUT_DIR)/final.gds,$(THREADS))
+
+$(FILLED_GDS): $(LAYOUT_DIR)/fill.sha
+	python3 scripts/fill.py $(LAYOUT_DIR)/final.gds --threads $(THREADS) -o $@ > $(LAYOUT_DIR)/fill.log 2>&1 \
+	  || { tail -n 30 $(LAYOUT_DIR)/fill.log; exit 1; }
+	@grep -E "^(before|after|fill):" $(LAYOUT_DIR)/fill.log
+
 # Spare cells against their map, the chains and the final layout
 .PHONY: spare-check
 
