@@ -687,6 +687,12 @@ global route of the first three-group layouts overflowed at every channel mouth,
 floorplan is accepted only when global route shows no overflow. If it
 does not fit, the fallback is interleaved rows of strips with the logic between them.
 
+The table leaves out the pins of the first 18 data bits of each strip, which stand in the cleared
+mouth. Their cells stand in the first rows, so their wires cross the row edge as well as the read bus
+does. About 370 nets cross there against about 385 tracks on Metal1, Metal3 and Metal5, and the global
+route of layout 9 still leaves 42 gcells one or two tracks over capacity, most in the source select
+band beside the mouths and at the notch's inner corner. The floorplan is therefore not yet accepted.
+
 Outline
 ^^^^^^^
 
