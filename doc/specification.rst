@@ -349,7 +349,11 @@ The core reset has 18,578 loads over the whole die and the receiver reset 3,680.
 each reset net of more than 64 loads as a balanced tree right after global placement, in clusters of
 at most eight loads with a buffer at each cluster's centre, four levels for the core reset, and keeps
 the repairs off it. Left to the repairs, the net was buffered along its Steiner tree, and the farthest
-registers sat behind 50 buffers in series and missed recovery by 0.68 ns (layout 8).
+registers sat behind 50 buffers in series and missed recovery by 0.68 ns (layout 8). The synchronizer
+that drives a tree, with its test-mode mux, then moves to the middle of the tree's top buffers. Left
+beside the reset input, its root net ran 24 repeaters (3.5 ns) across the die to the far top buffer,
+and recovery missed by 0.022 ns on three registers (layout 9). The reset input's own wire to the
+synchronizer is bounded only by its maximum delay.
 
 .. list-table::
    :header-rows: 1

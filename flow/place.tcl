@@ -141,6 +141,43 @@ proc location_groups {points size} {
     [location_groups [lrange $sorted $cut end] $size]]
 }
 
+# Reset sources
+# A synchronizer and its test-mode mux stay beside the reset input, since a net of
+# thousands of loads pulls on no cell. The repairs then string their root net
+# across the die to the tree's top buffers, 3.5 ns of repeaters on the core reset.
+# The root's driver, and the registers behind it with any buffers between, move to
+# the middle of the tree's top level instead. The wire from the reset input, which
+# only its maximum delay bounds, then takes the distance.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
+}
+
+proc reset_source {inst} {
+  set source [list $inst]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getMTerm] getName] in {CLK RESET_B SCD SCE}} {
+      continue
+    }
+    set buffers {}
+    set driver [net_driver [$iterm getNet]]
+    while {$driver ne "NULL" && [string match sg13g2_buf_* [[$driver getMaster] getName]]
+           && [[$driver findITerm A] getNet] ne "NULL"} {
+      lappend buffers $driver
+      set driver [net_driver [[$driver findITerm A] getNet]]
+    }
+    if {$driver ne "NULL" && [$driver findITerm Q] ne "NULL" && [$driver findITerm CLK] ne "NULL"
+        && [lsearch -exact $source $driver] < 0} {
+      lappend source {*}$buffers {*}[reset_source $driver]
+    }
+  }
+  return $source
+}
+
 set reset_roots [dict create]
 foreach inst [$block getInsts] {
   set reset [$inst findITerm RESET_B]
@@ -198,6 +235,14 @@ foreach root [dict keys $reset_roots] {
   }
   foreach point $points {
     [lindex $point 2] connect $root
+  }
+  if {$level > 1} {
+    set x [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points]))}]
+    foreach inst [reset_source [net_driver $root]] {
+      $inst setLocation $x $y
+      puts "place: [$inst getName] moved to the middle of its reset tree's top"
+    }
   }
   puts "place: reset tree on [$root getName], [llength $loads] loads in $level levels,\
     [llength $reset_old_buffers] old buffers taken out"
