@@ -95,7 +95,7 @@ test or run that covers it. R1 to R12 were found before design work, and R13 to 
      - moderate
      - A 0.5 ns SRAM clock lead leaves ``A_DIN`` hold at -0.27 to -0.32 ns at slow and -0.09 to -0.11 ns
        at fast, which takes about 1,150 delay cells in the channels.
-     - A lead of 1.1 ns at slow, derived from the hold tables at both corners in the specification,
+     - A lead of 1.25 ns at slow, derived from the hold tables at both corners in the specification,
        section Derived sizes and margins.
      - Hold after clock tree synthesis at both corners, SRAM pins listed
    * - R12

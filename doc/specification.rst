@@ -589,9 +589,11 @@ ratio of the kit's buffer delays at the two corners.
    * - DOUT hold at the capture flops at fast
      - 0.95 x 1.869 + 0.092 - 0.05 - 0.056 gives at most 1.76 at fast, or 3.3 at slow
 
-The lead therefore lies between 0.97 and 3.3 ns at slow. We build it at 1.1 ns. That leaves 0.13 ns at
-slow and 0.10 ns at fast above the bound, on top of the 0.1 ns margin. The read path then has 1.25 ns
-of slack. It would fit even without the lead, by 0.15 ns. In the path into the SRAM inputs, 0.492 ns is
+The lead therefore lies between 0.97 and 3.3 ns at slow. We build it at 1.25 ns. The built tree's lead
+at fast is only about 0.43 times the one at slow, not the 0.53 of the buffer delays. Built at 1.1 ns,
+the least lead was 1.083 ns at slow and 0.462 ns at fast, 17 ps under the bound (layout 9). At 1.25 ns
+the least lead at fast is LEADFAST ns (layout 10), and every lead stays far under the upper bounds. The
+read path then has 1.40 ns of slack. It would fit even without the lead, by 0.15 ns. In the path into the SRAM inputs, 0.492 ns is
 the setup of ``A_MEN`` at the fastest clock slew, and 0.403 ns is the flop's clock to Q at 12 fF. The
 capture flops at the DOUT pins have a setup of 0.325 ns at slow and a hold of -0.092 ns at fast. The
 branch delays are estimates until the clock tree is built. The hold report after clock tree synthesis

@@ -63,11 +63,11 @@ proc write_stage {name} {
 }
 
 # SRAM clock lead
-# The tree gives the SRAMs' clock pins their own early branch, 1.1 ns ahead of the
+# The tree gives the SRAMs' clock pins their own early branch, 1.25 ns ahead of the
 # registers (specification, SRAM clock lead). Until the tree is built an ideal
 # latency on those pins stands in for it, so that placement and its repairs see
 # the read and write paths as they will be.
-set sram_clock_lead 1.1
+set sram_clock_lead 1.25
 proc apply_sram_clock_lead {} {
   set pins [get_pins -hierarchical */A_CLK]
   if {[llength $pins] != 16} {
