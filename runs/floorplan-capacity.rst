@@ -133,13 +133,83 @@ select band (Metal2 and Metal3) or back to the mouths. The fence over the strip 
 in each run but crowded the band, since the veto logic then stood west of it. Runs at other thread
 counts place differently, so their figures compare only roughly.
 
+Layout 10 runs
+--------------
+
+The router's congestion reports after its 9th and 18th rounds show where the first phase stalls. Of
+about 1,160 tracks still over after 9 rounds, 875 lie at the first row column of the west channels,
+on the layers along the channel, and the rest in the source select band. Those edges are short of
+real tracks, not only of the adjusted ones. The router then routes the upper layers off their tracks
+(Metal4 grows from 1.13 M to 1.35 M tracks in these runs) and works the rest down, and where that
+second phase stops decides the final figure. From placements that differ only slightly it stopped
+after 24 rounds at 377 tracks, or after 59 to 78 rounds at 19 to 56. So single runs compare only
+roughly, and no change below was kept for its figure alone.
+
+Global route alone, on the placement of each change, at 5 to 8 threads. The thread count seems not to
+change the placement: the run that asked for swelling without the capacity loaded, at 7 threads, gave
+exactly layout 9's figures from 8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 18 18
+
+   * - Change
+     - Tracks over
+     - Kept
+   * - Layout 9 (42 gcells)
+     - 44
+     -
+   * - Placement that swells cells in crowded gcells, with the capacity above loaded before it,
+       at its default aim and at 0.9 and 0.8 of the capacity
+     - 39, 47, 32
+     - no
+   * - Same, without the capacity loaded
+     - 44
+     - no
+   * - Notch clearance 60 um in place of 40 (die 37.8 um taller, utilization about 61.2%)
+     - 19
+     - no
+   * - Same, with the synchronizers moved (below), two placements
+     - 21, 377
+     - no
+   * - Source select band at a density of 0.15, with 40 and 60 um of clearance
+     - 1,092, 468
+     - no
+   * - Row starts on the gcell grid, 60 um clearance
+     - 349
+     - no
+   * - Placement density held to 50% over the first 14.4 um of rows after each mouth
+     - 646
+     - no
+   * - Global route weighting no net by its slack, on the placement that gave 21
+     - 477
+     - no
+   * - Registers of the pins in the cleared mouths placed in the source select band
+     - 533
+     - no
+   * - Reset synchronizers moved to their trees' middle (40 um)
+     - 27
+     - yes, for recovery
+   * - And the SRAM clock lead at 1.25 ns (layout 10)
+     - 56
+     - yes, for the lead
+
+The 60 um clearance emptied the notch's inner corner in both runs that converged (at most two gcell
+layers over, against 5 to 21 with 40 um). It was not kept: it gives up 0.9 points of the 62% utilization
+that the requirements set for die cost, and the overflow at the row starts and in the band remained.
+Holding the mouth's registers in the band moved the crossing from the row start to the block's west face
+(72 gcell layers over there on Metal3 and Metal5). A lower placement density at the row start pushed the
+first cells deeper and crowded the next gcell column instead.
+
 What is open
 ------------
 
-The floorplan check on layout 9, whose reset trees moved the placement again, counts 42 gcells over
-capacity (44 tracks), one or two tracks each: most on Metal2 in the source select band beside the
-channel mouths, a few at the notch's inner corner and two at the first rows of channel 1. It stays
-listed as ``floorplan_route_overflow``. The channels use about 96% of their tracks where the rows
-begin, so the next floorplan needs either wider channels, which raises the die's height by about
-56 um and puts utilization under the 61% that the check wants, or the cells of the mouth's pins moved
-out of the first rows.
+The floorplan check on layout 10 counts 45 gcells over capacity (56 tracks), one or two tracks each.
+Of the 53 layers of those gcells that are over, 21 lie at the notch's inner corner, 18 in the source
+select band beside the channel mouths, 11 at the first rows of the west channels and the rest apart. It stays listed as
+``floorplan_route_overflow``. The first row column of each west channel is where the router's first
+phase runs out of real tracks, since the rows' Metal1 share leaves about 400 tracks along the channel
+there against about 370 nets plus the cells' own hops. Every layout that keeps 62% utilization and
+the planned outline therefore sits at the edge of what the router converges on. The next floorplan
+needs either wider channels, which raises the die's height and puts utilization under the 61% that the
+check wants, or fewer wires along the channel rows at their first column.

@@ -12,3 +12,4 @@ layout-6,2026-12-23,3dc6e03,whole sign-off,3,117656,-0.697,,-66.39,-1.593,,520,2
 layout-7,2026-12-23,4c7f737,whole sign-off,3,117656,-0.372,,-5.883,-0.442,101,0,2683742,port buffers and NW.b1 fixed; sign-off FAIL: slack clocks electrical constrained exceptions
 layout-8,2026-12-23,82f2266,whole sign-off,3,117656,-0.681,,-6.337,-0.116,98,0,2706802,SIGNOFF OPEN; shift-mode scan port misses listed; hold WNS is func at fast
 layout-9,2026-12-24,07d11e4,whole sign-off,3,117656,-0.022,,-0.054,0.061,42,0,2697294,SIGNOFF FAIL on recovery 3 ends (listed afterwards); reset trees and routed ECO; GR overflow in gcells before the tree
+layout-10,2026-12-24,89d56f2,whole sign-off,3,117656,0.245,,0,0.044,45,0,2661070,SIGNOFF PASS; reset synchronizers at their trees' middle and SRAM lead 1.25 ns; GR overflow in gcells before the tree (listed)
