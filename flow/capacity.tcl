@@ -80,10 +80,38 @@ foreach {layer cut band_cut} {Metal2 0.65 0.4 Metal3 0.5 0.3} {
 # Cut by region boxes over the whole core, it overflowed in the last gcells of
 # each channel's cleared mouth, where the pins' wires run to the first rows.
 set_global_routing_layer_adjustment Metal1 $block_cut
+# The soft blockages west of the channel mouths hold rows but next to no cells (14
+# logic cells in the four on layout 10), so Metal1 there loses only the rails, and
+# the rows are cut out of them here. Counted as rows, they cut Metal1 at the
+# block's west face, where every wire of the channel leaves it.
 set pieces {}
 foreach row [$block getRows] {
   set box [$row getBBox]
-  lappend pieces [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+  set spans [list [list [$box xMin] [$box xMax]]]
+  foreach blockage [$block getBlockages] {
+    set cut [$blockage getBBox]
+    if {![$blockage isSoft] || [$box yMin] < [$cut yMin] || [$box yMax] > [$cut yMax]} {
+      continue
+    }
+    set kept {}
+    foreach span $spans {
+      lassign $span x0 x1
+      if {$x1 <= [$cut xMin] || $x0 >= [$cut xMax]} {
+        lappend kept $span
+        continue
+      }
+      if {$x0 < [$cut xMin]} {
+        lappend kept [list $x0 [$cut xMin]]
+      }
+      if {$x1 > [$cut xMax]} {
+        lappend kept [list [$cut xMax] $x1]
+      }
+    }
+    set spans $kept
+  }
+  foreach span $spans {
+    lappend pieces [list {*}$span [$box yMin] [$box yMax]]
+  }
 }
 set row_boxes {}
 set current {}
@@ -111,3 +139,27 @@ foreach box $row_boxes {
 }
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
+
+# Strip above the block
+# The strip between the macro block and the notch is the veto outputs' only way to
+# their pins near the inner corner. East of the veto rows it is closed to wires
+# along it on the layers that run that way. Left open, the global route took the
+# read bus of channel 3's east banks (about 110 nets) up the column gap and along
+# the strip into the inner corner, which overflowed on Metal3 and Metal5 in every
+# run, rather than over the strips on Metal5, which had room. The box reaches a
+# gcell past the notch's edge, so that the strip's top gcell row is closed too.
+set strip_east 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $block_top * $dbu && [$box xMin] < $block_west * $dbu && [$box xMax] > $block_west * $dbu} {
+    set strip_east [expr {max($strip_east, [$box xMax] / double($dbu))}]
+  }
+}
+if {$strip_east == 0} {
+  error "no rows of the veto outputs above the macro block"
+}
+foreach layer {Metal1 Metal3 Metal5} {
+  set_global_routing_region_adjustment \
+    [on_gcells [list [expr {$strip_east + $gcell / 2}] $block_top $width [expr {$height / 2 + $gcell}]]] \
+    -layer $layer -adjustment 0.9
+}
