@@ -201,15 +201,154 @@ Holding the mouth's registers in the band moved the crossing from the row start 
 (72 gcell layers over there on Metal3 and Metal5). A lower placement density at the row start pushed the
 first cells deeper and crowded the next gcell column instead.
 
+Layout 11 runs
+--------------
+
+These runs judged each change by two figures of the global route: the tracks still over after its
+8th round of rerouting, before it starts to route the upper layers off their tracks, and the final
+figure. The first is steadier between placements. Layout 10 stood at 1,650 tracks after 8 rounds,
+with 196 gcell edges short of real tracks, and its largest overflows at the first row column of the
+four west channels. Runs went from the netlist through global route at 3 to 8 threads, which take about four
+minutes each, or global route alone on layout 10's placement.
+
+Fences. A pin or capture register of an SRAM pin in a cleared mouth can stand anywhere on the line
+from its pin to the band at the same wire length, and the placer put these registers in the first
+rows, so their wires ran from there back to the pins and out again. We held them in fences (exclusive
+regions) of rows along each strip's pin edge inside the mouth, cleared the rows between, and then
+fenced more of the bank controllers to stop the next fault that each step showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 58 14 14 14
+
+   * - Change, flow from the netlist
+     - After 8 rounds
+     - Tracks over
+     - Kept
+   * - Layout 10
+     - 1,650
+     - 56
+     -
+   * - Registers of the west mouths' pins fenced along the pins. A multiplier of a veto group
+       (309 cells) moved into the strip above the block
+     - 3,983
+     - 897
+     - no
+   * - Same for the east mouths
+     - 5,051
+     - 1,051
+     - no
+   * - West mouth fences, and the veto output registers fenced in the strip's rows
+     - 3,695
+     - 183
+     - no
+   * - Same with the east mouths. A multiplier and shot controller registers moved into the
+       rows of channel 3 that the fenced registers had left
+     - 3,943
+     - 427
+     - no
+   * - Every pin register fenced along its strip
+     - 4,304
+     - 609
+     - no
+   * - Each bank controller fenced whole in the rows along its pins, the channel's middle
+       cleared, the repairs' and tree's cells joining the fence they stand in
+     - 2,046
+     - 1,091
+     - no
+   * - Mouth fences, each channel past its mouth a fence of its two bank controllers, and the
+       veto fence, at three placement densities (target +0.10, +0.11, +0.09)
+     - 2,045, 2,685, 2,200
+     - 198, 210, 539
+     - no
+   * - Same with 60 um of notch clearance, two densities
+     - 1,998, 2,266
+     - 523, 107
+     - no
+
+With the mouths' registers at their pins, the final routes no longer overflowed at the first row
+column of the west channels, and with whole bank controllers fenced the placed design's timing
+improved (worst setup slack after global route 0.00 to -0.61 ns, against -0.90 ns on layout 10).
+Yet every set of fences left more tracks over after 8 rounds than layout 10. The fence rows in the
+mouth take Metal1 from the channel's cross-section where all its wires pass, so the first phase's
+shortage moved into the mouths, and the placer spread the logic that the fences pushed out over the
+band and the notch's inner corner. The tie cells that the repairs give the SRAM's
+constant pins fell outside the fences at first (192,299 tracks over), since the legalizer pushed them
+out; they join their bank's fence by name in the runs above.
+
+Routing model. The detailed route of layout 10 shows how much of each layer the detailed router used
+(``scripts/route_usage.py`` on its final DEF). In the rows outside the macro block it carried at most
+51% of Metal2 and 65% of Metal3 in 99 of 100 gcells (69% and 85% at most), more than the 35% and 50%
+that the global route's capacity gives those layers there. In the channels it used up to 75% of
+Metal3 and 71% of Metal5 in 99 of 100 gcells, and up to 98% of Metal5 in the mouths, so the channels
+are full in the detailed route too. Nets inside one gcell used under 5% of any layer. We did not lower
+the cuts in the rows to what the detailed router used: on layout 10's placement that left 31 tracks
+over, still at the row starts.
+
+Two faults of the model were mended instead. The soft blockages west of the channel mouths hold rows
+but only 14 logic cells in all four on layout 10, and were counted as rows, which keep 10% of Metal1.
+They now keep the macro block's share, which adds Metal1 where every wire of a channel leaves the
+block. And the global route took the read bus of channel 3's east banks (about 110 nets) up the
+column gap and west along the strip above the block into the notch's inner corner, which overflowed
+on Metal3 and Metal5 in every run, while the Metal5 over strips 12 and 13 beside it had room. The strip is the veto outputs' only way to their pins, so east of the veto
+rows it is now closed to wires along it on Metal1, Metal3 and Metal5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 58 14 14 14
+
+   * - Change
+     - After 8 rounds
+     - Tracks over
+     - Kept
+   * - Layout 10's placement, strip above the block closed
+     - 1,610
+     - 23
+     - yes
+   * - and Metal1 kept in the soft blockages
+     - 1,607
+     - 20
+     - yes
+   * - Layout 11, the same as committed (the closed box a gcell further west and over the strip's
+       top gcell row)
+     - 1,607
+     - 15
+     -
+   * - Rows' Metal2 and Metal3 cut to what the detailed route used (0.5, 0.35)
+     - 1,562
+     - 31
+     - no
+   * - Flow from the netlist with the strip closed, placer seeds 2 and 3
+     - 2,158, 2,201
+     - 91, 78
+     -
+   * - and Metal1 kept in the soft blockages, layout 11's flow, seeds 2 and 3
+     - 2,213, 2,122
+     - 104, 84
+     -
+   * - Registers of the west mouths' pins held in the source select band
+     - 1,869
+     - 360
+     - no
+   * - Channels 85 um in place of 80 (utilization about 61.5%), seeds 1 and 2
+     - 1,585, 1,822
+     - 272, 60
+     - no
+
+With the strip closed, the notch's inner corner kept at most 4 overflowed gcell layers in the eight
+runs on this floorplan (21 on layout 10), and 8 with 85 um channels. The wider channels did not help. Their overflow stood in the source select band at the level of channel 2's
+mouth, where Metal2 carries the source select's wires between the band's southern and northern
+halves.
+
 What is open
 ------------
 
-The floorplan check on layout 10 counts 45 gcells over capacity (56 tracks), one or two tracks each.
-Of the 53 layers of those gcells that are over, 21 lie at the notch's inner corner, 18 in the source
-select band beside the channel mouths, 11 at the first rows of the west channels and the rest apart. It stays listed as
-``floorplan_route_overflow``. The first row column of each west channel is where the router's first
-phase runs out of real tracks, since the rows' Metal1 share leaves about 400 tracks along the channel
-there against about 370 nets plus the cells' own hops. Every layout that keeps 62% utilization and
-the planned outline therefore sits at the edge of what the router converges on. The next floorplan
-needs either wider channels, which raises the die's height and puts utilization under the 61% that the
-check wants, or fewer wires along the channel rows at their first column.
+Layout 11 is layout 10's placement with the two mended faults of the model. The floorplan check on it
+counts 13 gcells over capacity by 15 tracks: six on Metal2 across the source select band at the level
+of channel 2's mouth, six at the first row column of west channels 1 and 2 (Metal3 and Metal5), and
+one at the mouth of east channel 3. It stays listed as ``floorplan_route_overflow``. The first row column
+of each west channel still runs out of real tracks in the router's first phase, and the band's
+crossing at channel 2 is near full in the detailed route as well. Placer seeds 2 and 3 on the same
+flow leave 104 and 84 tracks over. What remains is to take wires out of those two cross-sections or
+to widen them. Channels of 85 um cost 0.7 points of utilization and did not suffice, and the one
+trial of a wider band (at a density of 0.15, before the strip was closed) overflowed elsewhere.

@@ -13,3 +13,4 @@ layout-7,2026-12-23,4c7f737,whole sign-off,3,117656,-0.372,,-5.883,-0.442,101,0,
 layout-8,2026-12-23,82f2266,whole sign-off,3,117656,-0.681,,-6.337,-0.116,98,0,2706802,SIGNOFF OPEN; shift-mode scan port misses listed; hold WNS is func at fast
 layout-9,2026-12-24,07d11e4,whole sign-off,3,117656,-0.022,,-0.054,0.061,42,0,2697294,SIGNOFF FAIL on recovery 3 ends (listed afterwards); reset trees and routed ECO; GR overflow in gcells before the tree
 layout-10,2026-12-24,89d56f2,whole sign-off,3,117656,0.245,,0,0.044,45,0,2661070,SIGNOFF PASS; reset synchronizers at their trees' middle and SRAM lead 1.25 ns; GR overflow in gcells before the tree (listed)
+layout-11,2026-12-24,7638df1,whole sign-off,3,117656,0.197,,0,0.105,13,0,2659649,SIGNOFF PASS; strip above the block closed to wires along it and Metal1 kept in the mouths' soft blockages; GR overflow in gcells before the tree (listed)
