@@ -26,21 +26,29 @@ set height [expr {[$die yMax] / double($dbu)}]
 set around_block [list [list 0 0 $band_west $height] [list $band_west $block_top $width $height]]
 
 # The mouths of the channels hold no cells, so they keep the block's small cut.
+# The band is cut as one box west of the mouths' soft blockages, and as boxes
+# between the mouths only in the column beside the strips. Cut as a box at each
+# mouth's level instead, each a gcell short of its top, it kept one uncut gcell
+# row across the whole band at each mouth's edges, and the global route drew the
+# band's wires into those rows and overflowed beside them.
 set select_band {}
 set below 0.0
+set mouth_west $block_west
 foreach blockage [$block getBlockages] {
   if {[$blockage isSoft]} {
     set box [$blockage getBBox]
     lappend mouths [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
       [expr {[$box yMax] / double($dbu)}]]
+    set mouth_west [expr {min($mouth_west, [$box xMin] / double($dbu))}]
   }
 }
+lappend select_band [list $band_west 0.0 $mouth_west $block_top]
 foreach mouth [lsort -real -index 1 $mouths] {
-  lassign $mouth mouth_west bottom top
-  lappend select_band [list $band_west $below $block_west $bottom] [list $band_west $bottom $mouth_west $top]
+  lassign $mouth west bottom top
+  lappend select_band [list $mouth_west $below $block_west $bottom]
   set below $top
 }
-lappend select_band [list $band_west $below $block_west $block_top]
+lappend select_band [list $mouth_west $below $block_west $block_top]
 
 # Regions on the gcell grid
 # The router cuts every gcell that a region touches, so where two regions meet,
