@@ -92,6 +92,17 @@ route_changes $places $results/9_eco_electrical_drc.rpt
 set places [cell_places]
 global_route -start_incremental
 repair_timing -setup -repair_tns 100
+route_changes $places $results/9_eco_setup_drc.rpt
+
+# Electrical repair after the setup touch-up
+# The nets that the first round rerouted are extracted only after it, and some
+# still break the margins: on layout 12 one drove 604 fF at sign-off's maximum RC,
+# against the limit of 600 fF, while the flow's check at nominal RC passed it. The
+# electrical repair runs once more on the routed wires with the same margins; on
+# layout 12 it found 4 nets over them.
+set places [cell_places]
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
 route_changes $places $results/9_eco_drc.rpt
 
 write_stage 9_eco
