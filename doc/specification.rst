@@ -592,7 +592,7 @@ ratio of the kit's buffer delays at the two corners.
 The lead therefore lies between 0.97 and 3.3 ns at slow. We build it at 1.25 ns. The built tree's lead
 at fast is only about 0.43 times the one at slow, not the 0.53 of the buffer delays. Built at 1.1 ns,
 the least lead was 1.083 ns at slow and 0.462 ns at fast, 17 ps under the bound (layout 9). At 1.25 ns
-the least lead at fast is 0.499 ns on layout 10 and 0.525 ns on layout 11, and every lead stays far under the upper bounds. The
+the least lead at fast is 0.499 ns on layout 10, 0.525 ns on layout 11 and 0.520 ns on layout 12, and every lead stays far under the upper bounds. The
 read path then has 1.40 ns of slack. It would fit even without the lead, by 0.15 ns. In the path into
 the SRAM inputs, 0.492 ns is the setup of ``A_MEN`` at the fastest clock slew, and 0.403 ns is the
 flop's clock to Q at 12 fF. The capture flops at the DOUT pins have a setup of 0.325 ns at slow and a
@@ -699,9 +699,9 @@ does. About 370 nets cross there against about 385 tracks on Metal1, Metal3 and 
 router's first phase stalls on exactly these gcells, and it finishes only by routing the upper layers
 off their tracks. The strip above the block is closed to wires along it east of the veto rows, since
 the global route otherwise takes channel 3's east read bus along it into the notch's inner corner.
-The global route of layout 11 still leaves 13 gcells 15 tracks over capacity, at the first rows of
-west channels 1 and 2 and across the source select band at the level of channel 2's mouth. The
-floorplan is therefore not yet accepted.
+The global route of layout 12 still leaves 10 gcells 10 tracks over capacity, 5 at the first rows of
+west channels 1 and 2, the others at east channel 3's mouth, beside channel 2's mouth and on
+Metal1 in logic rows. The floorplan is therefore not yet accepted.
 
 Outline
 ^^^^^^^

@@ -340,8 +340,92 @@ runs on this floorplan (21 on layout 10), and 8 with 85 um channels. The wider c
 mouth, where Metal2 carries the source select's wires between the band's southern and northern
 halves.
 
+Layout 12 runs
+--------------
+
+Each change was judged by the final figure of the global route before the tree, on the same flow
+with placer seeds 1 (the committed one) to 6 where given, since one placement moves the figure by
+tens of tracks. Flow from the netlist to the global route takes about a minute at 2 to 4 threads,
+and the global route alone about 10 seconds. Tracks over, by seed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 30 18
+
+   * - Change
+     - Tracks over, seeds 1, 2, 3 (4, 5)
+     - Kept
+   * - Layout 11's flow
+     - 15, 104, 84
+     -
+   * - Band cut as one box west of the mouths (no uncut gcell rows at the mouths' edges)
+     - 10, 79, 64 (13, 34); the route stage's first global route 77, 121, 109 against 74,
+       161, 130
+     - yes
+   * - and timing-blind global route (-critical_nets_percentage 0) before the tree
+     - 7, 52, 49; in the route stage 367 against 160 on seed 1
+     - no
+   * - Tie cells and pin buffers of the mouths' SRAM pins on a row kept along each pin edge in
+       the mouths, under a soft blockage
+     - 170, 51, 214
+     - no
+   * - Two such rows, with and without the soft blockage
+     - 181, 280 and 91, 49 (seeds 1, 2)
+     - no
+   * - One row, mouths' soft blockages 100 um wide, with and without 14.4 um more above and below
+     - 122, 214 and 143, 243 (seeds 1, 2)
+     - no
+   * - Rails' via stacks to TopMetal1 of two cuts in place of five
+     - 23, 76 (seeds 1, 2)
+     - no
+   * - Source select band at a density of 0.15 (wider) and 0.25 (narrower)
+     - 1,085, 557 (seeds 1, 2) and 218, 40, 28
+     - no
+   * - Shared tie cells of the SRAM pins held from the repairs
+     - 115, 220, 220
+     - no
+   * - Soft blockage along the whole west face of the block, 50 um wide
+     - 29, 27, 55 (28, 35)
+     - no
+   * - and shared tie cells held
+     - 82, 168, 9
+     - no
+
+Findings:
+
+* The tie cells of the SRAMs' constant pins are not shared. The placement stage merges them into
+  shared ones, up to eight pins within 40 um, but the setup repair after it gives each pin its own tie
+  cell again (2,736 added back), so every bank has over 190 tie cells in its channel, and in each west
+  channel about 74 tie nets cross the first row column back to pins in the mouth. Holding the shared
+  ones from the repairs worked (fanouts of 4 and 8), yet the global route then sent the east column's
+  read bus through the west channels instead of over the strips (80 to 107 of its nets at the west
+  channels' east ends, against 15 to 82) and overflowed more, at the row starts and across the band.
+* In each west channel about 330 nets cross the first row column, over 40% of them pin and tie wires
+  that go from the mouth's pins to registers and tie cells in the first rows and back. Rows along the
+  pin edges in the mouths took the tie cells and pin buffers there and cut the first phase's shortage
+  by half, but the final figure grew, as with the held ties.
+* When the global route fails in the band, it fails at the band's box edges (x 1166 and 1598 um)
+  beside the top channel, where wires cross the band between the block and the logic west of it.
+  Moving the box edge a gcell moved the failure with it.
+* The capacity cuts match the detailed route's use everywhere but the rows, where they are
+  conservative: rows' Metal2 and Metal3 cut to what the detailed route used left 780 tracks over
+  on seven placements against 721 (``flow/capacity.tcl`` unchanged).
+* Before the tree the timing-blind global route gained on each seed, but in the route stage it left
+  367 tracks against 160 on seed 1, so both keep the timing-driven default.
+
 What is open
 ------------
+
+Layout 12 is layout 11's placement with the band cut as one box. The floorplan check on it counts
+10 gcells over capacity by one track each: 5 at the first row column of west channels 1 and 2, 1 at
+east channel 3's mouth, 1 at the west face beside channel 2's mouth and 3 on Metal1 in logic rows.
+It stays listed as ``floorplan_route_overflow``. Over five placer seeds the same flow leaves 10 to 79
+tracks. What remains is the traffic through the west face of the block: the west channels' first row
+columns, and the band's edges beside the top channel. The changes above that took wires out of one
+cross-section moved the overflow into another, so a fix has to add capacity along the whole face or
+take wires out of the channels and the band together.
+
+Earlier, on layout 11:
 
 Layout 11 is layout 10's placement with the two mended faults of the model. The floorplan check on it
 counts 13 gcells over capacity by 15 tracks: six on Metal2 across the source select band at the level
