@@ -2,6 +2,10 @@ source [file join [file dirname [info script]] setup.tcl]
 
 read_db $results/6_stitch.odb
 read_sdc $::env(FLOW_SDC)
+# The timing-driven route weights each net by its slack. Without the SRAM clock
+# lead the read data paths showed up to 0.9 ns of false setup misses, and their
+# nets kept to their shortest ways through the channels.
+apply_sram_clock_lead
 set_wire_rc -signal -layer Metal3
 set_wire_rc -clock -layer Metal4
 
