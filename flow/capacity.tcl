@@ -1,10 +1,15 @@
 # Layer capacity
-# Metal2 and Metal3 keep 65% and 50% of their tracks for the cells' pins and short
-# hops, as the detailed router needs. Over the macro block and in the cell-free
-# channel mouths only the small cut applies. The source select band stands at a
-# density of 0.2, so its cells need fewer tracks and it keeps 40% of Metal2 and
-# 30% of Metal3. A region's cut adds to its layer's, so the layers get the cut of
-# the block and the regions the rest.
+# Metal2 and Metal3 keep 35% and 50% of their tracks over the logic rows, for the
+# cells' pins and short hops, as the detailed router needs. The source select band
+# stands at a density of 0.2, so its cells need fewer tracks and it keeps 60% of
+# Metal2 and 70% of Metal3. The channels' rows, which hold the bank controllers at
+# about a third of their sites, keep 80% of Metal2 and Metal3. Where no cell
+# stands (channel mouths, the column gap, the strip above the block, over the
+# strips) and on Metal4 and Metal5 everywhere, a 10% share is kept back. The
+# detailed route of layout 12 filled those parts to 97 to 100% of Metal3 and
+# Metal5 in the channels and mouths, and of Metal2 and Metal4 in the gap, with
+# no marker there. A region's cut adds to its layer's, so the layers get that
+# 10% and the regions the rest.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set block_west 1e12
@@ -51,102 +56,117 @@ foreach mouth [lsort -real -index 1 $mouths] {
 lappend select_band [list $mouth_west $below $block_west $block_top]
 
 # Regions on the gcell grid
-# The router cuts every gcell that a region touches, so where two regions meet,
-# a row of gcells is cut twice: the band's west edge and the rows beside each
-# channel mouth overflowed so. Each box is snapped to the 7.2 um gcells from the
-# die's origin and stops one gcell short of its top, where the next region starts.
+# The router cuts whole gcells. A gcell that a region covers from its lower or left
+# edge counts as part covered, and the router then keeps the region's share of it
+# instead of taking it away: with the layer at 0.2 and a region at 0.375 such a
+# gcell kept 1 Metal3 track of 17 where the region's inside kept 8, and a region
+# whose box reached the die's top or bottom edge did the same along its far side.
+# These lines ran along the band's and the rows' edges, at x 1166 and 1598 um and
+# beside each channel mouth, where earlier layouts overflowed. Each box therefore
+# starts 1 nm before its first gcell, so that the gcell before it is the part
+# covered one (by 1 nm, which costs it a track at most), ends on a gcell edge, and
+# is cut into pieces so that a gcell row or column at the die's edge stands apart.
+# A route with one net alone, which leaves only these cuts in the map, showed no
+# such line afterwards (runs/floorplan-capacity.rst).
 set gcell 7.2
 proc on_gcells {box} {
-  set snapped [lmap value $box {expr {round($value / $::gcell) * $::gcell}}]
+  set g $::gcell
+  set snapped [lmap value $box {expr {round($value / $g) * $g}}]
   lassign $snapped x0 y0 x1 y1
   set x1 [expr {min($x1, $::width)}]
-  set y1 [expr {min($y1, $::height) - $::gcell}]
+  set y1 [expr {min($y1, $::height)}]
   if {$x1 <= $x0 || $y1 <= $y0} {
     return {}
   }
-  return [list $x0 $y0 [expr {$x1 - 0.001}] [expr {$y1 - 0.001}]]
+  set x_last [expr {(floor($::width / $g) - 1) * $g}]
+  set y_last [expr {(floor($::height / $g) - 1) * $g}]
+  set xs [list $x0]
+  if {$x0 == 0 && $x1 > $g} {
+    lappend xs $g
+  }
+  if {$x1 >= $::width && $x_last > [lindex $xs end]} {
+    lappend xs $x_last
+  }
+  lappend xs $x1
+  set ys [list $y0]
+  if {$y0 == 0 && $y1 > $g} {
+    lappend ys $g
+  }
+  if {$y1 >= $::height && $y_last > [lindex $ys end]} {
+    lappend ys $y_last
+  }
+  lappend ys $y1
+  set pieces {}
+  foreach a0 [lrange $xs 0 end-1] a1 [lrange $xs 1 end] {
+    foreach b0 [lrange $ys 0 end-1] b1 [lrange $ys 1 end] {
+      lappend pieces [list [expr {$a0 > 0 ? $a0 - 0.001 : 0}] [expr {$b0 > 0 ? $b0 - 0.001 : 0}] $a1 $b1]
+    }
+  }
+  return $pieces
+}
+
+proc cut_region {box layer adjustment} {
+  foreach piece [on_gcells $box] {
+    set_global_routing_region_adjustment $piece -layer $layer -adjustment $adjustment
+  }
 }
 
 set_routing_layers -signal Metal1-Metal5
-set block_cut 0.2
+set block_cut 0.1
 foreach {layer cut band_cut} {Metal2 0.65 0.4 Metal3 0.5 0.3} {
   set_global_routing_layer_adjustment $layer $block_cut
   foreach box $around_block {
-    set_global_routing_region_adjustment [on_gcells $box] -layer $layer \
-      -adjustment [expr {1 - (1 - $cut) / (1 - $block_cut)}]
+    cut_region $box $layer [expr {1 - (1 - $cut) / (1 - $block_cut)}]
   }
-  foreach box [lmap box $select_band {expr {[llength [set snapped [on_gcells $box]]] ? $snapped : [continue]}}] {
-    set_global_routing_region_adjustment $box -layer $layer -adjustment [expr {1 - (1 - $band_cut) / (1 - $block_cut)}]
+  foreach box $select_band {
+    cut_region $box $layer [expr {1 - (1 - $band_cut) / (1 - $block_cut)}]
   }
 }
-
-# Metal1 over the rows
-# The rows' rails and the cells' pins take Metal1, so it keeps 90% of its tracks
-# over rows outside the macro block and 60% over the channels' rows, which hold
-# the bank controllers at a low density. Where no row stands (channel mouths, the
-# column gap, the strip above the block, the margins) it takes the block's cut.
-# Cut by region boxes over the whole core, it overflowed in the last gcells of
-# each channel's cleared mouth, where the pins' wires run to the first rows.
 set_global_routing_layer_adjustment Metal1 $block_cut
-# The soft blockages west of the channel mouths hold rows but next to no cells (14
-# logic cells in the four on layout 10), so Metal1 there loses only the rails, and
-# the rows are cut out of them here. Counted as rows, they cut Metal1 at the
-# block's west face, where every wire of the channel leaves it.
-set pieces {}
+
+# Channel rows and Metal1
+# The router itself takes Metal1 away over the rows, where the cells' pins and
+# obstructions and the rails stand: a route with one net alone left 16 to 17 of
+# 17 Metal1 tracks used over the logic rows and all 17 over the channels' rows,
+# with or without a cut of its own there. A cut on top of that only counted them
+# twice, so Metal1 takes the 10% share alone and rows need no Metal1 region. The
+# channels' rows, merged into boxes, keep 80% of Metal2 and Metal3, as before.
+set row_pieces {}
 foreach row [$block getRows] {
   set box [$row getBBox]
-  set spans [list [list [$box xMin] [$box xMax]]]
-  foreach blockage [$block getBlockages] {
-    set cut [$blockage getBBox]
-    if {![$blockage isSoft] || [$box yMin] < [$cut yMin] || [$box yMax] > [$cut yMax]} {
-      continue
-    }
-    set kept {}
-    foreach span $spans {
-      lassign $span x0 x1
-      if {$x1 <= [$cut xMin] || $x0 >= [$cut xMax]} {
-        lappend kept $span
-        continue
-      }
-      if {$x0 < [$cut xMin]} {
-        lappend kept [list $x0 [$cut xMin]]
-      }
-      if {$x1 > [$cut xMax]} {
-        lappend kept [list [$cut xMax] $x1]
-      }
-    }
-    set spans $kept
-  }
-  foreach span $spans {
-    lappend pieces [list {*}$span [$box yMin] [$box yMax]]
+  if {[$box xMin] >= $block_west * $dbu && [$box yMax] <= $block_top * $dbu} {
+    lappend row_pieces [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
   }
 }
-set row_boxes {}
+set channel_rows {}
 set current {}
-foreach piece [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $pieces]]] {
+foreach piece [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $row_pieces]]] {
   lassign $piece x0 x1 y0 y1
   if {[llength $current] && [lrange $current 0 1] eq [list $x0 $x1] && [lindex $current 3] == $y0} {
     lset current 3 $y1
   } else {
     if {[llength $current]} {
-      lappend row_boxes $current
+      lappend channel_rows $current
     }
     set current $piece
   }
 }
-lappend row_boxes $current
-foreach box $row_boxes {
-  lassign $box x0 x1 y0 y1
-  set snapped [on_gcells [lmap value [list $x0 $y0 $x1 $y1] {expr {double($value) / $dbu}}]]
-  if {[llength $snapped] == 0} {
-    continue
-  }
-  set in_block [expr {$x0 >= $block_west * $dbu && $y1 <= $block_top * $dbu}]
-  set cut [expr {$in_block ? 0.6 : 0.9}]
-  set_global_routing_region_adjustment $snapped -layer Metal1 -adjustment [expr {1 - (1 - $cut) / (1 - $block_cut)}]
+if {[llength $current]} {
+  lappend channel_rows $current
 }
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+if {[llength $channel_rows] == 0} {
+  error "no rows in the macro block's channels"
+}
+set channel_cut 0.2
+foreach box $channel_rows {
+  lassign $box x0 x1 y0 y1
+  foreach layer {Metal2 Metal3} {
+    cut_region [lmap value [list $x0 $y0 $x1 $y1] {expr {double($value) / $dbu}}] $layer \
+      [expr {1 - (1 - $channel_cut) / (1 - $block_cut)}]
+  }
+}
+set_global_routing_layer_adjustment Metal4 $block_cut
+set_global_routing_layer_adjustment Metal5 $block_cut
 
 # Strip above the block
 # The strip between the macro block and the notch is the veto outputs' only way to
@@ -167,7 +187,5 @@ if {$strip_east == 0} {
   error "no rows of the veto outputs above the macro block"
 }
 foreach layer {Metal1 Metal3 Metal5} {
-  set_global_routing_region_adjustment \
-    [on_gcells [list [expr {$strip_east + $gcell / 2}] $block_top $width [expr {$height / 2 + $gcell}]]] \
-    -layer $layer -adjustment 0.9
+  cut_region [list [expr {$strip_east + $gcell / 2}] $block_top $width [expr {$height / 2 + $gcell}]] $layer 0.9
 }
