@@ -100,8 +100,10 @@ LAYOUT_DIR ?= build/flow
 LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
 LAYOUT_SDC ?= $(FUNC_SDC)
 OPENROAD ?= openroad
+# SEED=N places with placer seed N (1 when unset); give such a run a LAYOUT_DIR of its own.
+SEED ?=
 LAYOUT_ENV = FLOW_RESULTS=$(LAYOUT_DIR) FLOW_THREADS=$(THREADS) FLOW_NETLIST=$(LAYOUT_NETLIST) \
-  FLOW_SDC=$(firstword $(LAYOUT_SDC))
+  FLOW_SDC=$(firstword $(LAYOUT_SDC))$(if $(SEED), FLOW_SEED=$(SEED))
 
 # $(call layout_stage,STAGE,SCRIPT,INPUTS)
 define layout_stage

@@ -70,7 +70,10 @@ set_placement_padding -instances [get_cells -hierarchical u_bank*] -left 2 -righ
 buffer_ports -inputs -outputs
 
 # Global placement
-global_placement -timing_driven -density $density
+# FLOW_SEED draws another placement (1, the placer's own default, when unset), so
+# that a change can be judged on several placements in LAYOUT_DIRs of their own.
+set seed [expr {[info exists ::env(FLOW_SEED)] && $::env(FLOW_SEED) ne "" ? $::env(FLOW_SEED) : 1}]
+global_placement -timing_driven -density $density -random_seed $seed
 foreach net [dict keys $tree_nets] {
   $net setDoNotTouch 0
 }
