@@ -94,7 +94,7 @@ FORCE:
 # Each stage reads the database of the one before and writes its own, with a DEF for the open tools,
 # under LAYOUT_DIR. Its stamp holds the hashes of its scripts and input files and the text of its
 # settings, so a stage reruns only when one of them changes.
-.PHONY: floorplan scan pdn place grt cts route eco final report pictures floorplan-check
+.PHONY: floorplan scan pdn place grt cts route eco final report pictures floorplan-check capacity-probe
 
 LAYOUT_DIR ?= build/flow
 LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
@@ -259,6 +259,25 @@ $(LAYOUT_DIR)/floorplan_check.txt: $(LAYOUT_DIR)/floorplan_check.sha
 	  || { grep -E "^(PASS|OPEN|FAIL)|^floorplan check" $@.log; exit 1; }
 	grep -E "^(PASS|OPEN|FAIL)|^floorplan check" $@.log > $@
 
+# Capacity probe: the global route's capacity cuts alone on the placed layout, and the lines of gcells
+# that they cut far deeper than their neighbours, which the checker fails on
+capacity-probe: $(LAYOUT_DIR)/capacity_probe.txt
+	@cat $<
+
+CAPACITY_PROBE_INPUTS := scripts/capacity_probe.tcl flow/capacity.tcl flow/setup.tcl tools/layout.tcl \
+  $(LAYOUT_SDC) $(LAYOUT_DIR)/6_stitch.def
+
+$(LAYOUT_DIR)/capacity_probe.sha: FORCE $(LAYOUT_DIR)/6_stitch.odb
+	$(call stamp,$(CAPACITY_PROBE_INPUTS),$(LAYOUT_ENV))
+
+$(LAYOUT_DIR)/capacity_probe.map: $(LAYOUT_DIR)/capacity_probe.sha
+	$(LAYOUT_ENV) CHECK_OUT=$@.new $(call pnr,scripts/capacity_probe.tcl,$(LAYOUT_DIR)/capacity_probe.log)
+	mv $@.new $@
+
+$(LAYOUT_DIR)/capacity_probe.txt: $(LAYOUT_DIR)/capacity_probe.map scripts/capacity_lines.py
+	python3 scripts/capacity_lines.py $< > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	mv $@.new $@
+
 # Continuous integration: every step, with a closing count of passed and failed steps
 .PHONY: ci
 ci:
@@ -315,7 +334,7 @@ route-check: $(LAYOUT_DIR)/10_final.odb scripts/route_check.py signoff/pending
 # command on every check in both modes. Its verdict is the last line of its output.
 .PHONY: signoff own-checks
 
-own-checks: equiv equiv-layout reset-x scan-shift floorplan-check route-check spare-check clock-report routed-pictures
+own-checks: equiv equiv-layout reset-x scan-shift floorplan-check capacity-probe route-check spare-check clock-report routed-pictures
 
 signoff: own-checks
 	signoff run signoff/monohull.toml -j $(THREADS) --record

@@ -38,6 +38,7 @@ step layout make grt report pictures
 step equivalence-layout make equiv-layout
 step scan-shift make scan-shift
 step floorplan make floorplan-check
+step capacity-lines make capacity-probe
 step placed-slack python3 scripts/placed_check.py build/flow/report_place.txt
 step early signoff run signoff/monohull.toml --early build/flow/6_stitch.def --out build/signoff/ci_early
 
