@@ -413,17 +413,160 @@ Findings:
 * Before the tree the timing-blind global route gained on each seed, but in the route stage it left
   367 tracks against 160 on seed 1, so both keep the timing-driven default.
 
+Layout 13 runs
+--------------
+
+These runs looked at the capacity model itself before changing the floorplan again. ``make
+capacity-probe`` (``scripts/capacity_probe.tcl``) routes one two-pin net alone under the flow's cuts,
+so that the congestion map shows what the cuts, the macros, the grid and the cells take from each
+gcell and layer, and ``scripts/capacity_lines.py`` looks in that map for columns or rows of gcells
+that keep at least 4 tracks fewer than both their neighbours. On layout 12's model it found 11 such
+lines and fails; on the model below it finds none.
+
+Findings:
+
+* The router inverts a region's cut in the gcells at its edges. A gcell that a box covers from its
+  lower or left edge keeps the region's share instead of losing it, and a box that reaches the die's
+  top or bottom edge does the same along its far side. Small boxes (10 by 10 gcells) showed it only
+  by a track; a region of 0.375 over a layer cut of 0.2 left Metal3 1 track of 17 at its edge where
+  its inside kept 8, and a cut of 0.9 left its edge nearly open. On layout 12's model this made a
+  Metal3 wall of 1 track along x 1166 um over the whole height of the die (the west edge of the rows'
+  box north of the block and of the band), another at x 1598 um (the band's east box edge), and Metal2
+  walls beside each channel mouth and along the band's top row, where earlier layouts kept
+  overflowing ("band edges", "uncut gcell rows at the mouths' edges" above). Boxes now start 1 nm
+  before their first gcell, end on a gcell edge and are cut into pieces at the die's edges.
+* The router takes Metal1 over the rows away by itself: with one net routed, 16 to 17 of 17 Metal1
+  tracks were used over the logic rows and all 17 over the channels' rows, with or without a cut of
+  the flow's own. The Metal1 row regions of layout 12 only counted the cells twice and go.
+* The pre-tree global route ran without the SRAM clock lead, so the read data paths showed up to
+  0.91 ns of false setup misses and the timing-driven route held their nets to their shortest ways.
+  ``flow/grt.tcl`` now applies the lead, as the placement and the report stages did.
+* When its first phase ends under a few hundred tracks over, the router does not route the upper
+  layers off their tracks, and Metal4 keeps 1.20 M tracks instead of 1.41 M. Changes that helped the
+  first phase a lot therefore ended worse (one tie cell for each bit's mask and BIST pins, rows along
+  the pin edges in the mouths), which explains part of the scatter of the earlier tables.
+
+The remaining cuts were set from what the detailed route of layout 12 used (``scripts/route_usage.py``
+on its routed DEF): in the channels up to 97% of Metal3 and 100% of Metal5, in the mouths up to 100%
+of both (88% in 99 of 100 gcells), in the column gap up to 100% of Metal2 and 96% of Metal4, with no
+marker there. Where no cell stands, and on Metal4 and Metal5 everywhere, 10% is now kept back in place
+of 20% (15% on Metal4 and Metal5). The channels' rows keep 80% of Metal2 and Metal3 as before, and
+the logic rows and the band their earlier shares.
+
+Tracks over before the tree, global route alone on the five placements of layout 12's flow (placer
+seeds 1, the committed one, to 5):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 62 22 16
+
+   * - Model
+     - Seeds 1 to 5
+     - Kept
+   * - Layout 12
+     - 10, 79, 64, 13, 34
+     -
+   * - SRAM clock lead in the global route
+     - 16, 77, 54, 9, 24
+     - yes
+   * - and boxes started 1 nm early (die edges not yet apart)
+     - 28, 71, 67, 11, 13
+     -
+   * - and boxes cut apart at the die's edges (no line left)
+     - 30, 49, 71, 16, 16
+     - yes
+   * - and 10% kept back where no cell stands and on Metal4 and Metal5, channel rows too
+     - 10, 6, 8, 8, 10
+     -
+   * - the same with the channels' rows at 80% of Metal2 and Metal3
+     - 5, 8, 16, 7, 10
+     - yes
+   * - and no Metal1 row regions (layout 13)
+     - 5, 4, 8, 6, 5
+     - yes
+   * - Channels' rows at 90%, 85%, 75% or 70% of Metal2 and Metal3 instead of 80%
+     - 17, 15, 9, 11, 10; 10, 9, 15, 9, 17; 3, 6, 6, 9, 16; 2, 19, 10, 6, 4
+     - no
+
+Each other change was judged with a fresh placement on placer seeds 1 to 3 or 1 to 5. Rows marked
+(new) ran on layout 13's model. The others ran before the findings above, on layout 12's capacity or
+an intermediate one, and some together with the tie and band changes of the rows above them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 62 22 16
+
+   * - Change
+     - Tracks over
+     - Kept
+   * - Routability-driven global placement with the capacity loaded
+     - 14, 65, 58
+     - no
+   * - Placement annealed after legalization (improve_placement)
+     - 27, 63, 65
+     - no
+   * - One tie cell for each data bit's mask pin and its two BIST pins, held from the repairs, with
+       the BIST pins taken high; then also the band's cells padded by 4 sites; by 8 sites; by 4
+       sites with the band cut as the rows; (new) the ties alone
+     - 184, 27, 236; 27, 32, 261; 57, 87, 67; 31, 21, 70, 48, 69; (new) 27, 14, 13, 62, 27
+     - no
+   * - Band's cells padded by 4 sites alone
+     - 93, 53, 56
+     - no
+   * - Column gap closed to wires along the channels (90% or 60% cut on Metal1, Metal3, Metal5)
+     - 335, 220, 311, 369, 301; 80, 54, 94, 128, 137
+     - no
+   * - East channels' cleared mouths 50 or 25 um long in place of 100
+     - 49, 51, 48; 102, 130, 147
+     - no
+   * - West channels' cleared mouths 150 or 250 um long in place of 200
+     - 62, 73, 38; 39, 28, 29
+     - no
+   * - Channels of 85 um (utilization 61.5%); (new) the same
+     - 45, 41, 52; (new) 18, 8, 22
+     - no
+   * - Corridors of 6 or 8 cleared rows along the middle of each channel
+     - 415 to 554, hundreds of them at the west face
+     - no
+   * - (new) Channels' rows starting on a gcell edge (1864.8 um)
+     - 13, 10, 12, 20, 34
+     - no
+   * - (new) One row kept along each pin edge in the west mouths; and Metal4 not cut
+     - 16, 12, 10, 11, 21; 10, 9, 12, 13, 13
+     - no
+   * - More rounds of rerouting (400, 1000, or without the early end)
+     - the router stops at the same round with the same routes
+     - no
+   * - The nets of the overflowed gcells rerouted incrementally
+     - the same routes
+     - no
+
+Metal4 tracks at the kit's least pitch (0.42 um) changed the router's gcell size, so the capacity
+boxes no longer fell on the gcells, and that run (423 to 528 tracks) does not compare.
+
 What is open
 ------------
+
+Layout 13 is layout 11's placement under the corrected capacity, with the SRAM clock lead in the
+pre-tree global route. The floorplan check on it counts 5 gcells over capacity by one track each
+(Metal1 2, Metal3 2, Metal4 1): 4 at the first row column of channels 1, 2 and 3, in the gcell that
+holds the first 3.4 um of the rows, and 1 on Metal4 at the east end of channel 2. It stays listed as
+``floorplan_route_overflow``. The same flow on placer seeds 2 to 5 (``make grt SEED=N
+LAYOUT_DIR=build/seedN THREADS=3``) leaves 4, 8, 6 and 5 tracks, almost all at the same first row
+columns. There the cells beside the mouths' pins stand closest, their shapes take Metal1, and Metal3
+and Metal5 are full: the detailed route of layout 13 used up to 99 to 100% of Metal3 and 98 to 102% of
+Metal5 in those gcells, and 11 to 24% of Metal1 on average, which the global route's model of the
+rows does not offer. What remains is to take wires out of that one cross-section of each channel. The
+changes above that tried it on the corrected model (rows from a gcell edge, rows along the pin edges in
+the mouths, one tie cell per bit, wider channels) each left more.
+
+Earlier, on layout 12:
 
 Layout 12 is layout 11's placement with the band cut as one box. The floorplan check on it counts
 10 gcells over capacity by one track each: 5 at the first row column of west channels 1 and 2, 1 at
 east channel 3's mouth, 1 at the west face beside channel 2's mouth and 3 on Metal1 in logic rows.
-It stays listed as ``floorplan_route_overflow``. Over five placer seeds the same flow leaves 10 to 79
-tracks. What remains is the traffic through the west face of the block: the west channels' first row
-columns, and the band's edges beside the top channel. The changes above that took wires out of one
-cross-section moved the overflow into another, so a fix has to add capacity along the whole face or
-take wires out of the channels and the band together.
+Over five placer seeds the same flow leaves 10 to 79 tracks. Those figures were taken on the model
+with inverted region edges (Layout 13 runs).
 
 Earlier, on layout 11:
 
