@@ -528,6 +528,10 @@ an intermediate one, and some together with the tie and band changes of the rows
    * - Corridors of 6 or 8 cleared rows along the middle of each channel
      - 415 to 554, hundreds of them at the west face
      - no
+   * - (new) Column gap of 100 um in place of 80 (die 39 um wider, utilization at the floorplan
+       59.0% against 59.8%)
+     - 35, 25, 26, all but a few at the first row columns
+     - no
    * - (new) Channels' rows starting on a gcell edge (1864.8 um)
      - 13, 10, 12, 20, 34
      - no
