@@ -697,8 +697,8 @@ The table leaves out the pins of the first 18 data bits of each strip, which sta
 mouth. Their cells stand in the first rows, so their wires cross the row edge as well as the read bus
 does. About 330 nets cross the first row column of a west channel, where the cells' own shapes take
 Metal1 and Metal3 and Metal5 keep about 31 tracks in each 7.2 um of channel height. The global
-router's first phase stalls on exactly these gcells, and it finishes only by routing the upper layers
-off their tracks. The strip above the block is closed to wires along it east of the veto rows, since
+router's first phase stalls on exactly these gcells, and the rounds after it relaxes its rules set the
+final figure, with or without the upper layers routed off their tracks. The strip above the block is closed to wires along it east of the veto rows, since
 the global route otherwise takes channel 3's east read bus along it into the notch's inner corner.
 The global route of layout 13 still leaves 5 gcells 5 tracks over capacity, 4 at the first row column
 of channels 1, 2 and 3 and 1 on Metal4 at the east end of channel 2. The floorplan is therefore not

@@ -432,7 +432,10 @@ puts "place: $retied constant SRAM pins given their own tie cells"
 # which crowd the channel rows and their Metal1. Up to eight pins within 40 um
 # along one strip share a tie cell instead, as the kit's fanout limit allows. A
 # tie cell drives its wire slowly: spread over the strip, a shared net had a
-# slew of 2.4 ns at the mask pins.
+# slew of 2.4 ns at the mask pins. The timing repair below splits these shared
+# cells again, one to a pin, as its log shows (runs/floorplan-capacity.rst,
+# Further runs on layout 13), so this step changes the names of the tie cells
+# but not their number.
 set tie_reach [expr {40 * $dbu}]
 set shared_ties 0
 set srams [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq $sram_master ? $inst : [continue]}}]

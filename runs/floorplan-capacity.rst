@@ -444,7 +444,9 @@ Findings:
 * When its first phase ends under a few hundred tracks over, the router does not route the upper
   layers off their tracks, and Metal4 keeps 1.20 M tracks instead of 1.41 M. Changes that helped the
   first phase a lot therefore ended worse (one tie cell for each bit's mask and BIST pins, rows along
-  the pin edges in the mouths), which explains part of the scatter of the earlier tables.
+  the pin edges in the mouths), which explains part of the scatter of the earlier tables. Later runs
+  (Further runs on layout 13, below) held the upper layers to their tracks and ended as before, so
+  this mode is not what sets the final figure.
 
 The remaining cuts were set from what the detailed route of layout 12 used (``scripts/route_usage.py``
 on its routed DEF): in the channels up to 97% of Metal3 and 100% of Metal5, in the mouths up to 100%
@@ -548,6 +550,88 @@ an intermediate one, and some together with the tie and band changes of the rows
 Metal4 tracks at the kit's least pitch (0.42 um) changed the router's gcell size, so the capacity
 boxes no longer fell on the gcells, and that run (423 to 528 tracks) does not compare.
 
+Further runs on layout 13
+-------------------------
+
+These runs read the router's rounds one by one. Its rounds stall at some hundreds of tracks over,
+then the router relaxes the rules that held the nets, the figure drops to some tens, and a few more
+rounds end the route. The figures below give the tracks over in the last round before that drop,
+the gcell edges then short of real tracks (not only of the adjusted ones), and the final figure.
+Each ran the global route alone at 3 threads on placer seeds 1 to 5 (the placements of layout 13's
+flow in ``build/flow`` and ``build/seedN``, or fresh placements of the changed flow).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 22 16 16
+
+   * - Run
+     - Before the drop (edges short)
+     - Final
+     - Kept
+   * - Layout 13's placements, upper layers held to their tracks (the router's option for it)
+     - 507 (59), 927 (145), 815 (43), 591 (71), 575 (29)
+     - 4, 12, 4, 5, 7
+     - no
+   * - Tie rows: the row along each pin edge of each mouth kept for the tie cells of the mouth's
+       pins alone, with a hard placement blockage over it; after the placement's repairs the 624
+       tie cells of mouth pins are fixed on the sites under their pins and the blockage is cut
+       around them; held to their tracks, as the line above
+     - 281 (5), 284 (0), 153 (0), 218 (0), 185 (0)
+     - 17, 13, 4, 22, 29
+     - no
+   * - The first row along each pin edge taken out over the whole length of every channel
+     - not read
+     - 28, 10, 61, 40, 70
+     - no
+   * - Layout 13's own placements with only the 624 tie cells of mouth pins moved onto the sites
+       beside their pins (global route alone, no other change)
+     - not read
+     - 18, 10, 7, 24, 17
+     - no
+   * - A gate in the column gap: its middle gcell column keeps 30% of Metal1, Metal3 and Metal5 at
+       each channel's level, so that the east column's wires take the way over the west strips that
+       the plan gives them; on layout 13's placements
+     - not read
+     - 10, 22, 8, 5, 10
+     - no
+   * - The same gate with the tie rows, on the tie rows' placements
+     - not read
+     - 23, 9, 2, 25, 6
+     - no
+
+Findings:
+
+* Held to their tracks, layout 13's five placements end at 4, 12, 4, 5 and 7 tracks, against 5, 4, 8,
+  6 and 5 when the router may route the upper layers off their tracks. That mode does not set the final
+  figure. The rounds after the router relaxes its rules set it, and they stop after 1 to 18 rounds.
+* The placement gives each constant SRAM pin its own tie cell, and its repairs split shared ones
+  again. The tie cells of the pins in a mouth therefore stood in the channel's first rows: 353 of them
+  within 30 um of where the west channels' rows start. Their wires crossed the first row column, 77 of
+  the 370 nets that cross it in channel 1. The tie rows took them out of the channel, and the tracks
+  over before the drop fell to between a fifth and a little over a half, with no edge short of real
+  tracks on four placements. The final figures were worse, with new overflow in the veto groups' logic
+  and north of the block, and the rounds after the drop stopped after 1 to 4 rounds. The freed tracks
+  at the first row column were refilled: the nets that cross it in channel 1 went from 370 to 352 on
+  seed 1, and the read bus among them from 117 to 164 nets, which had gone
+  another way before.
+* The same tie cells moved beside their pins on layout 13's own placements, with nothing else
+  changed, ended at 18, 10, 7, 24 and 17 tracks, with overflow in the veto groups' logic on all five.
+  So the worse figures of the tie rows do not come from a new placement. Where the first row columns
+  hold fewer tracks over, the router stops 1 to 4 rounds after it relaxes its rules and leaves
+  overflow that the longer last phases of layout 13's runs cleared. The gate in the column gap
+  together with the tie rows left 2, 0, 1, 3 and 0 tracks at the first row columns, and 2 to 25 in
+  all, in the logic, north of the block and in the gap.
+* With the first row along each pin edge taken out, the channels kept more Metal1 and uncut Metal3,
+  and the overflow moved to the block's west face at the mouths' entrance (x 1656 to 1663 um). It
+  moved there in an earlier run too, which held the mouth's registers in the band (Layout 10 runs).
+* The router takes all Metal1 tracks of a gcell that holds any part of a row: in the gcell of the first
+  row column of channel 1, where the rows take 3.4 of its 7.2 um, the probe map shows 17 of 17 Metal1
+  tracks used against 2 of 17 one gcell west. The detailed route of layout 13 used 11 to 24% of Metal1
+  there.
+* Metal4 tracks at 0.42 um with the capacity boxes on the gcells of 6.3 um that they give, on layout
+  13's placement: 328 tracks over, all at the first row columns. The macros stand for gcells of 7.2 um,
+  so this does not compare either.
+
 What is open
 ------------
 
@@ -562,7 +646,10 @@ and Metal5 are full: the detailed route of layout 13 used up to 99 to 100% of Me
 Metal5 in those gcells, and 11 to 24% of Metal1 on average, which the global route's model of the
 rows does not offer. What remains is to take wires out of that one cross-section of each channel. The
 changes above that tried it on the corrected model (rows from a gcell edge, rows along the pin edges in
-the mouths, one tie cell per bit, wider channels) each left more.
+the mouths, one tie cell per bit, wider channels) each left more. So did the later ones: tie rows in
+the mouths, and channels without their rows along the pin edges (Further runs on layout 13). Each
+change that freed tracks at the first row column was refilled by nets that had gone another way, or
+moved the overflow to the next narrow place on the way from the channels to the source select band.
 
 Earlier, on layout 12:
 
