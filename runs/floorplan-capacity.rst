@@ -598,6 +598,11 @@ flow in ``build/flow`` and ``build/seedN``, or fresh placements of the changed f
      - not read
      - 23, 9, 2, 25, 6
      - no
+   * - The gate and the tie rows, with the veto groups' lane cells (multipliers included) padded by
+       a site on each side, against the overflow left in the veto groups' nets; seeds 1 and 2
+     - not read
+     - 417 (north of the block and at its west face, with edges short of real tracks), 21
+     - no
 
 Findings:
 
@@ -620,7 +625,8 @@ Findings:
   hold fewer tracks over, the router stops 1 to 4 rounds after it relaxes its rules and leaves
   overflow that the longer last phases of layout 13's runs cleared. The gate in the column gap
   together with the tie rows left 2, 0, 1, 3 and 0 tracks at the first row columns, and 2 to 25 in
-  all, in the logic, north of the block and in the gap.
+  all, in the logic, north of the block and in the gap. Every track over in the logic and north of the
+  block in these runs lies on nets of the veto groups.
 * With the first row along each pin edge taken out, the channels kept more Metal1 and uncut Metal3,
   and the overflow moved to the block's west face at the mouths' entrance (x 1656 to 1663 um). It
   moved there in an earlier run too, which held the mouth's registers in the band (Layout 10 runs).
