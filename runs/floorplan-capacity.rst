@@ -638,6 +638,72 @@ Findings:
   13's placement: 328 tracks over, all at the first row columns. The macros stand for gcells of 7.2 um,
   so this does not compare either.
 
+Grid, row start and routing guidance on layout 13
+-------------------------------------------------
+
+These runs went back to the first row columns, where layout 13 keeps 0 to 4 tracks to spare per
+channel on Metal1, Metal3 and Metal5 together (congestion map of ``make grt``). Each ran the flow
+from the netlist to the global route on placer seeds 1 to 5, at 3 threads, or the global route alone
+on layout 13's five placements where marked. The changed scripts were working copies outside the
+repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 22 14
+
+   * - Change
+     - Tracks over, seeds 1 to 5
+     - Kept
+   * - Channels one row taller (85.3 um; die 30.2 um taller, utilization at the floorplan 59.1%
+       against 59.8%)
+     - 18, 8, 22, 28, 18; 13 to 17 at the first row columns on four seeds
+     - no
+   * - No core Metal5 straps over the west channels from x 1830 to 1945 um (the straps cut and their
+       TopMetal1 vias taken out after the grid is built; 8 straps, 12 vias)
+     - 7, 10, 4, 6, 10
+     - no
+   * - TopMetal1 straps moved 15.92 um east (offset 29.52 um for 13.6), so that one stands in each
+       mouth just before the rows and the next 30 um into the rows, instead of 14 um into them
+     - 33, 21, 9, 9, 26
+     - no
+   * - Rows along both pin edges (30% of the channel's height each) starting 25 um later than the
+       middle rows
+     - 4, 7, 19, 20, 17; 2 to 11 at the block's west face
+     - no
+   * - Routability-driven global placement, with the tie rows and the gap gate above
+     - 23, 9, 2, 25, 6, the same as without
+     - no
+   * - Timing-blind global route (``-critical_nets_percentage 0``), layout 13's placements
+     - 5, 8, 9, 8, 9
+     - no
+   * - An entry gate: the gap's first gcell column beside each west channel keeps 10%, 20% or 30% of
+       Metal1, Metal3 and Metal5, so that the east banks' read bus takes the Metal5 over the west
+       strips; layout 13's placements
+     - 405, 412, 325, 340, 349; 194, 166, 121, 117, 152; 73, 106, 67, 48, 59
+     - no
+
+Findings:
+
+* The probe map shows each TopMetal1 strap's rail via stacks taking about 17 Metal3 and 23 Metal5
+  tracks per channel in the gcell columns beside it (x 1864.8 to 1879.2 um in channel 1, against
+  the strap at 1875.88 um). With the straps moved out of the first rows, those columns kept 35 to 49
+  tracks to spare on seed 1, and the first row column, which holds the first 3.4 um of the rows and
+  no strap, took 2 to 8 tracks more than its capacity in every channel. The wires that the freed
+  columns drew in all cross that one column too.
+* The east banks put 20 to 77 nets per channel through the west channels' first row columns
+  (layout 13, seed 1: 56, 49, 41 and 77 in channels 0 to 3), although the Metal5 over the west strips
+  keeps about 90 tracks free per strip pair at that x, and the gap's vertical layers are 55 to 65%
+  used. The gap gate of the earlier runs, in the gap's middle column, did not change that count (57,
+  56, 39 and 77 on the same placement): the wires step round it in the gap. The entry gate blocks
+  the way itself, but about 200 nets cross each west channel's east end, most of them the channel's
+  write lane and bank controls, which the plan routes along the channel. It overflowed at the gate
+  and at the first row columns on every placement.
+* The router relaxes its rules at round 21 of its last pass in every run of this section and of the
+  gate and tie-row runs above. It then either stops 4 rounds later (13 runs, 2 to 33 tracks over, 9
+  of them 17 to 28) or goes on for 14 to 36 rounds until its figure stops falling (22 runs, 4 to 26
+  tracks, median 8). Layout 13's flow takes the longer way on all five seeds (21 to 36 rounds after
+  the relaxation). No run of either kind ended at 0.
+
 What is open
 ------------
 
