@@ -703,6 +703,13 @@ Findings:
   of them 17 to 28) or goes on for 14 to 36 rounds until its figure stops falling (22 runs, 4 to 26
   tracks, median 8). Layout 13's flow takes the longer way on all five seeds (21 to 36 rounds after
   the relaxation). No run of either kind ended at 0.
+* Congestion reports every 5 rounds (``-congestion_report_iter_step 5``) show where the figure stands
+  before and after the relaxation. On layout 13 (seed 1), 414 of the 453 tracks over at round 20 lie
+  in the first row columns (x 1850 to 1890 um), and 20 of 32 at round 25. With the tie rows and the
+  gap gate (seed 1), 237 of 307 lie there at round 20, and 2 of 23 at round 25. The relaxation clears
+  nearly all of the first row columns there, but not the 16 tracks in the veto groups' logic, which
+  stood at 18 before it. Those are left because the route stops at round 25. So a change that
+  relieves the first row columns reaches 0 only if the rest of the die is also clean by round 20.
 
 What is open
 ------------
