@@ -729,6 +729,12 @@ the mouths, one tie cell per bit, wider channels) each left more. So did the lat
 the mouths, and channels without their rows along the pin edges (Further runs on layout 13). Each
 change that freed tracks at the first row column was refilled by nets that had gone another way, or
 moved the overflow to the next narrow place on the way from the channels to the source select band.
+The runs on the grid, the row starts and routing guidance (section above) add one more cause. Where
+a change relieves the first row columns, the router tends to stop 4 rounds after it relaxes its
+rules, and it then leaves the overflow that other parts of the die still had at that point, most of
+it in the veto groups' logic. None of the changes reached 0, and none is kept. The plan's fallback,
+rows of strips interleaved with logic, is the change not yet tried. It moves strips out of the
+quarter under the notch and so redraws the floorplan, the pins and the placement of every unit.
 
 Earlier, on layout 12:
 
