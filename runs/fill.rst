@@ -85,3 +85,47 @@ What is open: Metal2 to Metal5 stay under their 35% minimum. The free area betwe
 fragmented, and Metal2 to Metal4 cannot be filled over the SRAM block. A denser fill at the rule
 spacing added 13% to 27% on Metal2 to Metal4 in a 200 um trial window, which would still leave Metal2
 and Metal3 short over the die, and was not run through the deck.
+
+Denser metal fill
+-----------------
+
+A trial on layout 13's GDS (``build/flow/final.gds``) looked at how far Metal2 to Metal5 can go at
+the block. The script's own measure (the ``before`` and ``after`` lines of ``make fill``) was read,
+not the kit's deck. Drawn metal inside the SRAMs' outlines covers 37.1% of Metal2, 40.5% of Metal3
+and 47.3% of Metal4 there, against 11.2%, 15.9% and 11.1% over the rest of the die, so the rest must
+reach about 34% on Metal2 for the die to reach 35%. Thin signal wires spread over the logic leave
+little room once each keeps its spacing to fill.
+
+The working copy kept 0.5 um instead of 0.8 um from drawn metal on Metal2 to Metal5 and filled in
+three passes, with boxes of 5, 2 and 1 um at 0.42 um spacing, each pass in what the last one left.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Layer
+     - ``make fill``
+     - Trial
+     - Windows in the trial
+   * - Metal2
+     - 21.47%
+     - 27.79%
+     - 19.80% to 49.98%
+   * - Metal3
+     - 24.81%
+     - 29.07%
+     - 22.16% to 51.10%
+   * - Metal4
+     - 27.04%
+     - 35.03%
+     - 22.70% to 54.20%
+   * - Metal5
+     - 30.87%
+     - 46.18%
+     - 26.97% to 69.49%
+
+Metal2 and Metal3 still miss their 35% minimum over the die, Metal2 to Metal4 keep 800 um windows
+under the 25% window minimum, and the closer fill adds coupling that the extraction does not see.
+Metal5 stays under the 75% window maximum. The trial is not kept. The block's
+Metal2 and Metal3 density stays open for the chip's fill to make up.
+
