@@ -711,6 +711,89 @@ Findings:
   stood at 18 before it. Those are left because the route stops at round 25. So a change that
   relieves the first row columns reaches 0 only if the rest of the die is also clean by round 20.
 
+Reserve, mouth registers and channel corridors
+-----------------------------------------------
+
+These runs asked whether the residue comes from the capacity model, from one place on the die, or from
+the router's last rounds. Each ran the flow from the netlist to the global route on placer seeds 1 to 5
+(6 to 10 where marked) at 3 threads, with the tie rows of the earlier runs and the gap gate keeping 30%
+unless the line says otherwise. An asterisk marks a run in which the router restarted with the upper
+layers off their tracks. The changed scripts were working copies outside the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 22 14
+
+   * - Change
+     - Tracks over
+     - Kept
+   * - Tie rows and gap gate, seeds 6 to 10 (seeds 1 to 5 above: 23, 9, 2, 25, 6)
+     - 5, 9, 11, 35*, 6
+     - no
+   * - The placer judging congestion on the router's capacity model, aiming at 0.85 of capacity,
+       with and without routability-driven placement (no gate)
+     - 15, 18*, 9, 11, 10, the same placements both ways
+     - no
+   * - Channel rows keeping 90% of Metal3 instead of 80%
+     - 23, 11, 17, 21, 12
+     - no
+   * - Placement density target 0.04 over the cells' share instead of 0.10
+     - 44, 26*, 32*, 63*, 34*
+     - no
+   * - Logic rows keeping 50% of Metal2 and 60% of Metal3 (35% and 50% before), the band 60% and 70%
+       as before
+     - 6, 14, 5, 6, 4
+     - no
+   * - The same without the gap gate, and with the gate keeping 40%
+     - 18, 8, 3, 10, 12, and 19, 12, 8, 8, 7
+     - no
+   * - Logic rows as above, the block keeping 95% of every layer and the channel rows 95% of
+       Metal3 (the stock flow's platform for this kit keeps 95% of every layer)
+     - 9*, 26, 2, 1, 11
+     - no
+   * - Logic rows as above, signal routes from Metal2 up (Metal1 left to the pins, as that
+       platform does), with the block at 90% and at 95%
+     - 8*, 7*, 6*, 8*, 5*, and 5*, 3*, 11*, 6*, 8*
+     - no
+   * - A corridor in each channel: the rows of the three middle gcell rows taken out along its
+       whole length, and also 50 um west of each mouth and 20 um above and below it
+     - 26, 68*, 138, 92*, 57*, and 17, 28*, 18, 18, 19
+     - no
+   * - Channels of 100 um and of 120 um, the die taller to match (utilization at the floorplan 56.5%
+       and 53.1%, under the floor, run only as a probe), logic rows as above
+     - 69, 17, 5, 150, 50, and 113, 1152*, 24, 17, 26
+     - no
+   * - Mouth registers: the 280 pin and capture registers of the SRAM pins in the west mouths
+       fixed before global placement on four rows along their pin edges, beside the tie row
+     - 43, 209, 87, 13, 22
+     - no
+   * - The placement of seed 6 in the first line routed again up to seven times, each time with a
+       further 10% held back on each layer of each gcell over capacity in the route before
+     - 5 in the first route, then 12, 18, 25, 46, 77, 101, 152
+     - no
+
+Findings:
+
+* On layout 13 (seed 1), 373 nets cross channel 1's first row column: 128 to or from the source select
+  (the read bus), 77 tie nets, 36 DIN and 33 DOUT wires of pins in the mouth, 25 branches of scan_en,
+  12 reset nets and 61 others. Channel 0 has 361, in nearly the same shares.
+* The last rounds after the router relaxes its rules ran on past the fourth round in 15 of the 21 runs
+  of this section that had restarted with the upper layers off their tracks, and in 4 of the 40 that
+  had not. The others stopped within 4 rounds of the relaxation, whatever the figure still was.
+* With the logic rows keeping about the shares that the detailed route of layout 10 used in 99 of 100
+  logic gcells (51% of Metal2, 65% of Metal3), no track was over in the logic or north of the block on
+  any seed. The residue then lies only in the macro block: the first row columns, channel 3 near x 1910
+  um and the gap gate's gcells.
+* More capacity in the block did not lower the residue. With every layer at 95% there, or with Metal1
+  left out, the first row columns still end one track over in a few gcells on every seed. In most
+  gcells over capacity no other layer of the same direction has a spare track.
+* The corridor, the mouth registers and the taller channels cleared the first row columns, but the
+  overflow moved to the block's west face and to the notch's inner corner (x 1600 to 1700 um, y 1250 to
+  1350 um), up to 121 tracks there. The tracks that a change frees inside a channel are taken by wires
+  that had gone over the strips or round the block.
+* Holding back a track where the last route overflowed made the next route worse each time. The residue
+  at the first row columns is on Metal1, where the wires from the mouth meet the rows.
+
 What is open
 ------------
 
@@ -732,9 +815,16 @@ moved the overflow to the next narrow place on the way from the channels to the 
 The runs on the grid, the row starts and routing guidance (section above) add one more cause. Where
 a change relieves the first row columns, the router tends to stop 4 rounds after it relaxes its
 rules, and it then leaves the overflow that other parts of the die still had at that point, most of
-it in the veto groups' logic. None of the changes reached 0, and none is kept. The plan's fallback,
-rows of strips interleaved with logic, is the change not yet tried. It moves strips out of the
-quarter under the notch and so redraws the floorplan, the pins and the placement of every unit.
+it in the veto groups' logic. The runs on the reserve, the mouth registers and the corridors (section
+above) took the logic out of it: with the logic rows' reserve near what the detailed route used, all
+that remains lies in the macro block, 3 to 18 tracks on five seeds. More capacity in the block, fewer
+wires at the first row column, a second way along each channel, or taller channels did not lower it.
+Where they cleared the first row columns, the overflow moved to where the block's wires enter the
+west half, at the block's west face and the notch's inner corner. None of the changes reached 0, and
+none is kept. The plan's fallback, rows of strips interleaved with logic, is the change not yet
+tried. It moves strips out of the quarter under the notch and so redraws the floorplan, the pins and
+the placement of every unit. The probe with taller channels shows that it must also widen the way
+from the block into the west half, not the channels alone.
 
 Earlier, on layout 12:
 
