@@ -747,6 +747,9 @@ layers off their tracks. The changed scripts were working copies outside the rep
    * - The same without the gap gate, and with the gate keeping 40%
      - 18, 8, 3, 10, 12, and 19, 12, 8, 8, 7
      - no
+   * - Logic rows as above, with the gap gate keeping 5% and 15%
+     - 213, 200, 15*, 223, 22*, and 128, 107, 91, 118, 14*, nearly all at the gate
+     - no
    * - Logic rows as above, the block keeping 95% of every layer and the channel rows 95% of
        Metal3 (the stock flow's platform for this kit keeps 95% of every layer)
      - 9*, 26, 2, 1, 11
@@ -766,6 +769,9 @@ layers off their tracks. The changed scripts were working copies outside the rep
    * - Mouth registers: the 280 pin and capture registers of the SRAM pins in the west mouths
        fixed before global placement on four rows along their pin edges, beside the tie row
      - 43, 209, 87, 13, 22
+     - no
+   * - The same with the logic rows as above
+     - 19, 130, 28, 9, 18
      - no
    * - The placement of seed 6 in the first line routed again up to seven times, each time with a
        further 10% held back on each layer of each gcell over capacity in the route before
@@ -791,6 +797,13 @@ Findings:
   overflow moved to the block's west face and to the notch's inner corner (x 1600 to 1700 um, y 1250 to
   1350 um), up to 121 tracks there. The tracks that a change frees inside a channel are taken by wires
   that had gone over the strips or round the block.
+* With the gap gate at 5% or 15%, 100 to 220 wires still cross the gap's middle at each channel's
+  level. On seed 1 at 5%, 173 of the nets in the gate's gcells are the east banks' read bus and about
+  100 are buffered nets into the banks. Even against the gate, the router does not send the east
+  banks' read bus over the Metal5 of the west strips, which the plan gives it.
+* With the mouth registers, the first row column of channel 1 still ended 16 tracks over on seed 1 (on
+  Metal3 and Metal5), and on seed 2 the notch's inner corner overflowed on the nets of the veto group
+  that the placer had put there and on veto_data.
 * Holding back a track where the last route overflowed made the next route worse each time. The residue
   at the first row columns is on Metal1, where the wires from the mouth meet the rows.
 
