@@ -1,6 +1,9 @@
 # Layer capacity
-# Metal2 and Metal3 keep 35% and 50% of their tracks over the logic rows, for the
-# cells' pins and short hops, as the detailed router needs. The source select band
+# Metal2 and Metal3 keep 50% and 60% of their tracks over the logic rows, for the
+# cells' pins and short hops. The detailed route of layout 10 used up to 51% of
+# Metal2 and 65% of Metal3 there in 99 of 100 gcells, and at 35% and 50% the
+# global route left overflow in the veto groups' logic that it did not clear
+# before it ended. The source select band
 # stands at a density of 0.2, so its cells need fewer tracks and it keeps 60% of
 # Metal2 and 70% of Metal3. The channels' rows, which hold the bank controllers at
 # about a third of their sites, keep 80% of Metal2 and Metal3. Where no cell
@@ -113,7 +116,7 @@ proc cut_region {box layer adjustment} {
 
 set_routing_layers -signal Metal1-Metal5
 set block_cut 0.1
-foreach {layer cut band_cut} {Metal2 0.65 0.4 Metal3 0.5 0.3} {
+foreach {layer cut band_cut} {Metal2 0.5 0.4 Metal3 0.4 0.3} {
   set_global_routing_layer_adjustment $layer $block_cut
   foreach box $around_block {
     cut_region $box $layer [expr {1 - (1 - $cut) / (1 - $block_cut)}]
@@ -134,7 +137,8 @@ set_global_routing_layer_adjustment Metal1 $block_cut
 set row_pieces {}
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box xMin] >= $block_west * $dbu && [$box yMax] <= $block_top * $dbu} {
+  if {[$box xMin] >= $block_west * $dbu && [$box yMax] <= $block_top * $dbu
+      && ![string match tie_row_* [$row getName]] && ![string match gap_row_* [$row getName]]} {
     lappend row_pieces [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
   }
 }
@@ -188,4 +192,34 @@ if {$strip_east == 0} {
 }
 foreach layer {Metal1 Metal3 Metal5} {
   cut_region [list [expr {$strip_east + $gcell / 2}] $block_top $width [expr {$height / 2 + $gcell}]] $layer 0.9
+}
+
+# Gap gate
+# The middle gcell column of the column gap keeps 30% of Metal1, Metal3 and
+# Metal5 at the level of each channel, so that wires between the columns cross
+# the gap at the strips' levels, where the repeater rows stand and the Metal5 over
+# the west strips has room, rather than along the west channels.
+set strips {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master} {
+    set box [$inst getBBox]
+    lappend strips [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
+  }
+}
+set columns [lsort -real -unique [lmap strip $strips {lindex $strip 0}]]
+set west_strips [lsort -real -index 1 [lmap strip $strips {expr {[lindex $strip 0] == [lindex $columns 0] ? $strip : [continue]}}]]
+set gate_x [expr {([lindex $west_strips 0 2] + [lindex $columns end]) / 2}]
+set gate_keep 0.3
+set capacity_walls {}
+foreach {lower upper} $west_strips {
+  set box [list [expr {$gate_x - $gcell / 2}] [lindex $lower 3] [expr {$gate_x + $gcell / 2}] [lindex $upper 1]]
+  foreach layer {Metal1 Metal3 Metal5} {
+    cut_region $box $layer [expr {1 - $gate_keep / (1 - $block_cut)}]
+    foreach piece [on_gcells $box] {
+      lassign $piece x0 y0 x1 y1
+      for {set column [expr {round($x0 / $gcell)}]} {$column < round($x1 / $gcell)} {incr column} {
+        lappend capacity_walls [list $layer x $column [expr {round($y0 / $gcell)}] [expr {round($y1 / $gcell) - 1}]]
+      }
+    }
+  }
 }

@@ -207,12 +207,54 @@ proc clear_rows {x0 y0 x1 y1} {
 
 # Column gap and the strip above the block
 # The gap carries the east column's read bus up to the Metal5 over the west strips,
-# and every wire from one channel to another, so it holds no cells. North of the
-# block only the veto pins' buffers may stand, near the notch's inner corner, since
-# the notch above and the strips below leave its wires just this strip.
+# and every wire from one channel to another, so it holds no cells but the read
+# bus repeaters (below). North of the block only the veto pins' buffers may stand,
+# near the notch's inner corner, since the notch above and the strips below leave
+# its wires just this strip.
 set gap_west [expr {$west_x + $strip_width}]
 set cleared [clear_rows $gap_west $margin_y $east_x $block_top]
 puts [format "floorplan: column gap x %.2f to %.2f cleared of rows, %d rows cut" $gap_west $east_x $cleared]
+
+# Repeater rows in the gap
+# Left to itself, the global route took half of the east banks' read bus along
+# the west channels, which then overflowed at their first row columns, while the
+# Metal5 over the west strips stayed mostly free. Rows in the middle 60 um of the
+# gap at the level of each west strip take a repeater for each of these nets
+# (place.tcl), so that each leaves the gap at a strip's level. A hard blockage
+# keeps other cells out.
+set repeater_width 60.0
+set gap_middle [expr {($gap_west + $east_x) / 2}]
+set repeater_west [snap_down [expr {$gap_middle - $repeater_width / 2}] $site_width]
+set repeater_east [snap_up [expr {$gap_middle + $repeater_width / 2}] $site_width]
+set levels {}
+foreach entry $macros {
+  set box [[lindex $entry 1] getBBox]
+  if {[$box xMin] == round($west_x * $dbu)} {
+    lappend levels [list [expr {[$box yMin] + round($halo * $dbu)}] [expr {[$box yMax] - round($halo * $dbu)}]]
+  }
+}
+set row_pattern [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMax] <= round($west_x * $dbu)} {
+    dict set row_pattern [$box yMin] [list [$row getOrient] [$row getSite] [$box yMax]]
+  }
+}
+set repeater_rows 0
+dict for {y entry} $row_pattern {
+  lassign $entry orient site row_top
+  foreach level $levels {
+    if {$y >= [lindex $level 0] && $row_top <= [lindex $level 1]} {
+      set start [expr {round($repeater_west * $dbu)}]
+      set sites [expr {round(($repeater_east - $repeater_west) * $dbu) / [$site getWidth]}]
+      odb::dbRow_create $block gap_row_$repeater_rows $site $start $y $orient HORIZONTAL $sites [$site getWidth]
+      odb::dbBlockage_create $block $start $y [expr {$start + $sites * [$site getWidth]}] $row_top
+      incr repeater_rows
+    }
+  }
+}
+puts [format "floorplan: %d repeater rows in the gap from x %.2f to %.2f" $repeater_rows $repeater_west $repeater_east]
+
 set veto_reach 150.0
 set strip_west [snap_down [expr {$notch_x + $veto_reach + 50.0}] $site_width]
 set cleared [clear_rows $strip_west $block_top [expr {$width - $margin_x}] [expr {$notch_y - $margin_y}]]
@@ -221,22 +263,60 @@ puts [format "floorplan: strip above the block cleared of rows east of x %.2f, %
 # Channel mouths
 # Each channel's read bus leaves the block westward on Metal3 and Metal5 into the
 # source select. A soft blockage keeps the first 50 um west of each mouth free of
-# cells, so that these wires can spread out before they meet the rows. The first
-# 200 um inside the channel lose their rows too. Every wire of the channel's four
-# banks passes there, and with the bank controllers' cells below them the global
-# route overflowed on Metal3 and Metal5 at each mouth. The east column's channels
-# open into the column gap, and their first 100 um are cleared for the same reason.
+# cells, so that these wires can spread out before they meet the rows. It reaches
+# two gcells above and below the mouth: with the east banks' read bus over the
+# strips, the band's last gcell columns just below channel 2's mouth were left
+# short of Metal2 where the mouth's wires turn. The first 200 um inside the
+# channel lose their rows too. Every wire of the channel's four banks passes
+# there, and with the bank controllers' cells below them the global route
+# overflowed on Metal3 and Metal5 at each mouth. The east column's channels open
+# into the column gap, and their first 100 um are cleared for the same reason.
 set mouth 50.0
+set mouth_spread 14.4
 set mouth_inner 200.0
 set gap_mouth_inner 100.0
+
+# Tie rows
+# Each bit of a strip has three pins held constant (mask high, the two BIST
+# inputs low), and the placement gives each its own tie cell beside the pin. In a
+# mouth without rows, the tie cells of its pins, over a hundred a channel, went to
+# the first sites of the channel's rows, and their wires ran back along the pin
+# edges through the channel's first row column. A mouth keeps the row along each
+# of its two pin edges for these tie cells alone: a hard placement blockage keeps
+# every other cell out, and the placement stage sets each tie cell on the sites
+# under its pin, fixed.
+proc clear_mouth {pair x0 y0 x1 y1} {
+  set dbu $::dbu
+  set edges {}
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < round($y0 * $dbu) || [$box yMax] > round($y1 * $dbu)
+        || [$box xMax] <= round($x0 * $dbu) || [$box xMin] >= round($x1 * $dbu)} {
+      continue
+    }
+    lappend edges [list [$box yMin] [$row getOrient] [$row getSite]]
+  }
+  set edges [lsort -integer -index 0 -unique $edges]
+  clear_rows $x0 $y0 $x1 $y1
+  foreach edge [list [lindex $edges 0] [lindex $edges end]] side {south north} {
+    lassign $edge y orient site
+    set site_width [$site getWidth]
+    set start [expr {int(ceil($x0 * $dbu / $site_width)) * $site_width}]
+    set sites [expr {(round($x1 * $dbu) - $start) / $site_width}]
+    odb::dbRow_create $::block tie_row_${pair}_[expr {round($x0)}]_$side $site $start $y $orient HORIZONTAL $sites $site_width
+    odb::dbBlockage_create $::block $start $y [expr {$start + $sites * $site_width}] [expr {$y + [$site getHeight]}]
+  }
+}
+
 for {set pair 0} {$pair < 4} {incr pair} {
   set bottom $channel_bottom($pair)
   set top $channel_top($pair)
   set blockage [odb::dbBlockage_create $block [expr {round(($west_x - $halo - $mouth) * $dbu)}] \
-    [expr {round($bottom * $dbu)}] [expr {round(($west_x - $halo) * $dbu)}] [expr {round($top * $dbu)}]]
+    [expr {round(($bottom - $mouth_spread) * $dbu)}] [expr {round(($west_x - $halo) * $dbu)}] \
+    [expr {round(($top + $mouth_spread) * $dbu)}]]
   $blockage setSoft
-  clear_rows $west_x $bottom [expr {$west_x + $mouth_inner}] $top
-  clear_rows $east_x $bottom [expr {$east_x + $gap_mouth_inner}] $top
+  clear_mouth $pair $west_x $bottom [expr {$west_x + $mouth_inner}] $top
+  clear_mouth $pair $east_x $bottom [expr {$east_x + $gap_mouth_inner}] $top
 }
 
 # Source select at the block's west face

@@ -479,6 +479,232 @@ estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 global_connect
 detailed_placement
+
+# East banks' read bus repeaters
+# Each net from an east bank controller into the source select gets a repeater on
+# the gap's repeater rows (floorplan.tcl) at the level of its own bank's strip, so
+# that it crosses to the west over that strip's Metal5. The repeaters are fixed and
+# kept from the later repairs, and they leave the source select's group, whose
+# region is the band.
+set repeater_rows {}
+foreach row [$block getRows] {
+  if {[string match gap_row_* [$row getName]]} {
+    set box [$row getBBox]
+    lappend repeater_rows [list $row [$box xMin] [$box xMax] [$box yMin] [$box yMax] [[$row getSite] getWidth]]
+    set filled($row) 0
+  }
+}
+if {[llength $repeater_rows] == 0} {
+  error "no repeater rows in the column gap"
+}
+set bus_nets [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^u_bank\\?\[(\d+)\\?\]} [$inst getName] -> bank] || ($bank / 2) % 2 == 0} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    set far {}
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && [string match u_source_select/* [[$load getInst] getName]]} {
+        lappend far $load
+      }
+    }
+    if {[llength $far]} {
+      dict lappend bus_nets $bank $far
+    }
+  }
+}
+set repeater_master [[ord::get_db] findMaster sg13g2_buf_4]
+set repeaters {}
+foreach sram [lsort -dictionary [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq $sram_master ? [$inst getName] : [continue]}}]] {
+  set sram [$block findInst $sram]
+  regexp {^u_bank\\?\[(\d+)\\?\]} [$sram getName] -> bank
+  if {![dict exists $bus_nets $bank]} {
+    continue
+  }
+  set box [$sram getBBox]
+  set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+  set rows [lsort -integer -index 0 [lmap entry $repeater_rows {list [expr {abs([lindex $entry 3] - $middle)}] {*}$entry}]]
+  foreach far [dict get $bus_nets $bank] {
+    set placed ""
+    foreach entry $rows {
+      lassign $entry distance row x0 x1 y0 y1 site_width
+      if {$filled($row) + [$repeater_master getWidth] + 2 * $site_width <= $x1 - $x0} {
+        set placed $entry
+        break
+      }
+    }
+    if {$placed eq ""} {
+      error "no room on the repeater rows for bank $bank"
+    }
+    lassign $placed distance row x0 x1 y0 y1 site_width
+    set name gap_repeater_[llength $repeaters]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins [lmap load $far {string cat [[$load getInst] getName] / [[$load getMTerm] getName]}]] \
+      -buffer_name $name -net_name ${name}_net
+    set repeater [[lindex [lmap load [[[lindex $far 0] getNet] getITerms] {expr {[$load isOutputSignal] ? $load : [continue]}}] 0] getInst]
+    set group [$repeater getGroup]
+    if {$group ne "NULL"} {
+      $group removeInst $repeater
+    }
+    $repeater setOrient [$row getOrient]
+    $repeater setLocation [expr {$x0 + $filled($row) + $site_width}] $y0
+    $repeater setPlacementStatus FIRM
+    set filled($row) [expr {$filled($row) + [$repeater_master getWidth] + $site_width}]
+    lappend repeaters $repeater
+  }
+}
+set_dont_touch [get_cells [lmap repeater $repeaters {$repeater getName}]]
+foreach entry $repeater_rows {
+  lassign $entry row x0 x1 y0 y1 site_width
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {![$blockage isSoft] && [$box xMin] == $x0 && [$box yMin] == $y0} {
+      odb::dbBlockage_destroy $blockage
+      if {$filled($row) + $site_width < $x1 - $x0} {
+        odb::dbBlockage_create $block [expr {$x0 + $filled($row) + $site_width}] $y0 $x1 $y1
+      }
+      break
+    }
+  }
+}
+puts "place: [llength $repeaters] repeaters on the east banks' read bus in the column gap"
+
+# The source select registers behind the repeaters move up or down into their
+# repeater's strip level, if not there already, so that the wire runs straight
+# west over the strip and turns only inside the band.
+set strip_levels [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq $sram_master ? [list [[$inst getBBox] yMin] [[$inst getBBox] yMax]] : [continue]}}]
+set landed 0
+foreach repeater $repeaters {
+  set y [lindex [$repeater getLocation] 1]
+  lassign [lindex [lsort -integer -index 0 [lmap level $strip_levels {list [expr {abs(([lindex $level 0] + [lindex $level 1]) / 2 - $y)}] {*}$level}]] 0] distance low high
+  set low [expr {$low + round(8 * $dbu)}]
+  set high [expr {$high - round(12 * $dbu)}]
+  foreach load [[[$repeater findITerm X] getNet] getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    set register [$load getInst]
+    lassign [$register getLocation] register_x register_y
+    set landing [expr {min(max($register_y, $low), $high)}]
+    if {$landing != $register_y} {
+      $register setLocation $register_x $landing
+      incr landed
+    }
+  }
+}
+detailed_placement
+puts "place: $landed source select registers moved to their repeaters' strip levels"
+
+# Tie cells in the mouths
+# A tie cell that holds one SRAM pin in a channel mouth moves onto the free sites
+# of the mouth's tie row along that pin's edge (floorplan.tcl), nearest the pin,
+# and is fixed there. Its wire then runs a few microns up to the pin instead of
+# back along the pin edge from the channel's first rows.
+set tie_rows {}
+foreach row [$block getRows] {
+  if {[string match tie_row_* [$row getName]]} {
+    set box [$row getBBox]
+    lappend tie_rows [list $row [$box xMin] [$box xMax] [$box yMin] [$box yMax] [[$row getSite] getWidth]]
+    set taken($row) {}
+  }
+}
+if {[llength $tie_rows] == 0} {
+  error "no tie rows in the channel mouths"
+}
+set moved_ties 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match sg13g2_tie* [$master getName]]} {
+    continue
+  }
+  set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getNet] : [continue]}}] 0]
+  if {$output eq "" || $output eq "NULL" || [llength [$output getITerms]] != 2} {
+    continue
+  }
+  set pin [lindex [lmap iterm [$output getITerms] {expr {[$iterm getInst] ne $inst ? $iterm : [continue]}}] 0]
+  if {[[[$pin getInst] getMaster] getName] ne $sram_master} {
+    continue
+  }
+  lassign [$pin getAvgXY] found x y
+  set best ""
+  foreach entry $tie_rows {
+    lassign $entry row x0 x1 y0 y1 site_width
+    set distance [expr {min(abs($y - $y0), abs($y - $y1))}]
+    if {$x >= $x0 && $x < $x1 && $distance < 10 * $dbu && ($best eq "" || $distance < [lindex $best 0])} {
+      set best [list $distance {*}$entry]
+    }
+  }
+  if {$best eq ""} {
+    continue
+  }
+  lassign $best distance row x0 x1 y0 y1 site_width
+  set cell_sites [expr {[$master getWidth] / $site_width}]
+  set wanted [expr {round(($x - $x0 - [$master getWidth] / 2.0) / $site_width)}]
+  set row_sites [expr {($x1 - $x0) / $site_width}]
+  set place ""
+  for {set step 0} {$step < $row_sites} {incr step} {
+    foreach start [list [expr {$wanted - $step}] [expr {$wanted + $step}]] {
+      if {$start < 0 || $start + $cell_sites > $row_sites} {
+        continue
+      }
+      set free 1
+      foreach span $taken($row) {
+        if {$start < [lindex $span 1] && [lindex $span 0] < $start + $cell_sites} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        set place $start
+        break
+      }
+    }
+    if {$place ne ""} {
+      break
+    }
+  }
+  if {$place eq ""} {
+    error "no free site for [$inst getName] in [$row getName]"
+  }
+  lappend taken($row) [list $place [expr {$place + $cell_sites}]]
+  $inst setOrient [$row getOrient]
+  $inst setLocation [expr {$x0 + $place * $site_width}] $y0
+  $inst setPlacementStatus FIRM
+  incr moved_ties
+}
+puts "place: $moved_ties tie cells of mouth pins fixed in the mouths' tie rows"
+
+# The blockage over each tie row is cut to the row's free spans, so that it keeps
+# later cells out of the row but no tie cell stands under it.
+set blockages 0
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    continue
+  }
+  set box [$blockage getBBox]
+  foreach entry $tie_rows {
+    lassign $entry row x0 x1 y0 y1 site_width
+    if {[$box xMin] != $x0 || [$box yMin] != $y0 || [$box xMax] != $x1 || [$box yMax] != $y1} {
+      continue
+    }
+    odb::dbBlockage_destroy $blockage
+    set from 0
+    foreach span [concat [lsort -integer -index 0 $taken($row)] [list [list [expr {($x1 - $x0) / $site_width}] 0]]] {
+      if {[lindex $span 0] > $from} {
+        odb::dbBlockage_create $block [expr {$x0 + $from * $site_width}] $y0 \
+          [expr {$x0 + [lindex $span 0] * $site_width}] $y1
+        incr blockages
+      }
+      set from [expr {max($from, [lindex $span 1])}]
+    }
+    break
+  }
+}
+puts "place: tie rows' blockages cut into $blockages pieces around the tie cells"
 check_placement
 
 write_stage 5_place

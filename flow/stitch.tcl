@@ -31,6 +31,9 @@ set die [$block getDieArea]
 set pitch [expr {round($spare_pitch * $dbu)}]
 set pieces [dict create]
 foreach row [$block getRows] {
+  if {[string match tie_row_* [$row getName]] || [string match gap_row_* [$row getName]]} {
+    continue
+  }
   set box [$row getBBox]
   for {set west [expr {[$box xMin] / $pitch * $pitch}]} {$west < [$box xMax]} {incr west $pitch} {
     set from [expr {max($west, [$box xMin])}]
