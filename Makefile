@@ -271,11 +271,14 @@ $(LAYOUT_DIR)/capacity_probe.sha: FORCE $(LAYOUT_DIR)/6_stitch.odb
 	$(call stamp,$(CAPACITY_PROBE_INPUTS),$(LAYOUT_ENV))
 
 $(LAYOUT_DIR)/capacity_probe.map: $(LAYOUT_DIR)/capacity_probe.sha
-	$(LAYOUT_ENV) CHECK_OUT=$@.new $(call pnr,scripts/capacity_probe.tcl,$(LAYOUT_DIR)/capacity_probe.log)
+	$(LAYOUT_ENV) CHECK_OUT=$@.new CHECK_WALLS=$(LAYOUT_DIR)/capacity_probe.walls.new \
+	  $(call pnr,scripts/capacity_probe.tcl,$(LAYOUT_DIR)/capacity_probe.log)
+	mv $(LAYOUT_DIR)/capacity_probe.walls.new $(LAYOUT_DIR)/capacity_probe.walls
 	mv $@.new $@
 
 $(LAYOUT_DIR)/capacity_probe.txt: $(LAYOUT_DIR)/capacity_probe.map scripts/capacity_lines.py
-	python3 scripts/capacity_lines.py $< > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	python3 scripts/capacity_lines.py $< --walls $(LAYOUT_DIR)/capacity_probe.walls > $@.new \
+	  || { cat $@.new; rm -f $@.new; exit 1; }
 	mv $@.new $@
 
 # Continuous integration: every step, with a closing count of passed and failed steps
