@@ -30,8 +30,20 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 set die [$block getDieArea]
 set pitch [expr {round($spare_pitch * $dbu)}]
 set pieces [dict create]
+# The mouths' tie rows hold no spares, since their tie cells leave only short gaps.
+# Of the gap's repeater rows, those without a repeater can take a cluster; their
+# blockage is cut around it below.
+set occupied [dict create]
+foreach inst [$block getInsts] {
+  if {[string match gap_repeater_* [$inst getName]]} {
+    dict set occupied [lindex [$inst getLocation] 1] 1
+  }
+}
 foreach row [$block getRows] {
-  if {[string match tie_row_* [$row getName]] || [string match gap_row_* [$row getName]]} {
+  if {[string match tie_row_* [$row getName]]} {
+    continue
+  }
+  if {[string match gap_row_* [$row getName]] && [dict exists $occupied [[$row getBBox] yMin]]} {
     continue
   }
   set box [$row getBBox]
@@ -81,6 +93,8 @@ dict for {square candidates} $pieces {
   }
   set x [expr {$origin + ($from + ($to - $from - $cluster_width) / 2 - $origin) / $site_width * $site_width}]
   set in_band [expr {$x >= [$band xMin] && $x < [$band xMax] && $y >= [$band yMin] && $y < [$band yMax]}]
+  set west $x
+  set east [expr {$x + $cluster_width}]
   set prefix "spare_${column}_${row}"
   set low {}
   foreach tie {0 1} {
@@ -114,6 +128,19 @@ dict for {square candidates} $pieces {
   }
   foreach net $low {
     $net setDoNotTouch 1
+  }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {![$blockage isSoft] && [$box yMin] == $y && [$box xMin] < $east && [$box xMax] > $west} {
+      lassign [list [$box xMin] [$box xMax] [$box yMax]] left right top
+      odb::dbBlockage_destroy $blockage
+      if {$left < $west} {
+        odb::dbBlockage_create $block $left $y $west $top
+      }
+      if {$right > $east} {
+        odb::dbBlockage_create $block $east $y $right $top
+      }
+    }
   }
 }
 global_connect

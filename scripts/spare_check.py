@@ -59,6 +59,7 @@ class Design:
         self.dbu = None
         self.die = None
         self.rows = []
+        self.blockages = []
         self.components = {}
         self.ports = {}
         self.net_pins = defaultdict(list)
@@ -80,8 +81,8 @@ class Design:
 
 
 # DEF reading
-# Only the header, ROWs, COMPONENTS, PINS and the connections of NETS and
-# SPECIALNETS are read. A net's routing follows its first plus sign and is
+# Only the header, ROWs, hard placement BLOCKAGES, COMPONENTS, PINS and the
+# connections of NETS and SPECIALNETS are read. A net's routing follows its first plus sign and is
 # skipped line by line, which keeps a routed DEF of a few hundred MB to seconds.
 COMPONENT = re.compile(r"-\s+(\S+)\s+(\S+)(.*);\s*$", re.S)
 PLACEMENT = re.compile(r"\+\s*(PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)")
@@ -185,6 +186,26 @@ def read_def(path):
                 statement = ""
                 continue
 
+            # Placement blockages: only hard ones keep every cell out of the rows under them
+            if section == "BLOCKAGES":
+                if text.startswith("END "):
+                    section = None
+                    continue
+                if not text.startswith("- PLACEMENT"):
+                    continue
+                if not text.endswith(";"):
+                    errors.append(f"{path}:{number}: placement blockage over several lines: {text}")
+                    continue
+                if re.search(r"\+\s*(SOFT|PARTIAL)\b", text):
+                    continue
+                points = [(int(x), int(y)) for x, y in POINT.findall(text)]
+                if not re.match(r"- PLACEMENT\s+RECT\s", text) or len(points) != 2:
+                    errors.append(f"{path}:{number}: unparsed placement blockage: {text}")
+                    continue
+                (ax, ay), (bx, by) = points
+                design.blockages.append((min(ax, bx), min(ay, by), max(ax, bx), max(ay, by)))
+                continue
+
             # Header statements
             if section is None:
                 if text.startswith("NETS ") or text.startswith("SPECIALNETS "):
@@ -216,7 +237,9 @@ def read_def(path):
                         errors.append(f"{path}:{number}: unparsed row: {text}")
                     else:
                         design.rows.append(found.groups())
-                elif re.match(r"(VIAS|REGIONS|BLOCKAGES|GROUPS|NONDEFAULTRULES|PROPERTYDEFINITIONS"
+                elif text.startswith("BLOCKAGES "):
+                    section = "BLOCKAGES"
+                elif re.match(r"(VIAS|REGIONS|GROUPS|NONDEFAULTRULES|PROPERTYDEFINITIONS"
                               r"|STYLES|SCANCHAINS|FILLS|SLOTS|PINPROPERTIES)\s", text):
                     section = "SKIP"
             elif section == "SKIP" and text.startswith("END "):
@@ -356,7 +379,20 @@ def check_map(design, spares):
 # A square counts if any row area lies in it, even a sliver, so that no part of
 # the rows goes without spares. A failing square also shows its row area and the
 # widest cell that fits from a site in it, since a thin square at the edge of the
-# rows may have no room for a flop.
+# rows may have no room for a flop. A hard placement blockage takes its part of a
+# row out of the pieces, since no spare can be placed there: the mouths' tie rows
+# and the gap's repeater rows are blocked wherever their own cells leave room.
+def free_spans(design, left, right, bottom, top):
+    spans = [(left, right)]
+    for bx0, by0, bx1, by1 in design.blockages:
+        bx0, by0, bx1, by1 = (value / design.dbu for value in (bx0, by0, bx1, by1))
+        if min(top, by1) - max(bottom, by0) <= 1e-6:
+            continue
+        spans = [part for start, end in spans
+                 for part in ((start, min(end, bx0)), (max(start, bx1), end)) if part[1] - part[0] > 1e-6]
+    return spans
+
+
 def rows_by_square(design):
     x0, y0 = design.die[0] / design.dbu, design.die[1] / design.dbu
     area = defaultdict(float)
@@ -386,7 +422,11 @@ def rows_by_square(design):
                 first = left + site * step_x
                 if site < across and first < east:
                     room[(column, line)] = max(room[(column, line)], right - first)
-                    piece[(column, line)] = max(piece[(column, line)], min(right, east) - first)
+                for start, end in free_spans(design, left, right, bottom, top):
+                    site = max(0, math.ceil(round((max(west, start) - left) / step_x, 6)))
+                    first = left + site * step_x
+                    if first < min(east, end):
+                        piece[(column, line)] = max(piece[(column, line)], min(end, east) - first)
     return area, room, piece
 
 

@@ -26,6 +26,8 @@ class Layout:
                       "scan_in[1]": "INPUT", "scan_out[0]": "OUTPUT", "scan_out[1]": "OUTPUT"}
         self.map_rows = {}
         self.chains = []
+        self.extra_rows = []
+        self.blockages = []
         self.build()
 
     def add(self, name, master, x, y):
@@ -147,10 +149,15 @@ class Layout:
         for row in range(40, 78):
             lines.append(f"ROW ROW_{row} CoreSite 4800 {round(row * ROW_HEIGHT * DBU)} {'FS' if row % 2 else 'N'} "
                          f"DO 606 BY 1 STEP 480 0 ;")
+        lines += self.extra_rows
         lines.append("TRACKS X 480 DO 937 STEP 480 LAYER Metal1 ;")
         lines.append("VIAS 1 ;")
         lines.append("    - via1_2 + VIARULE via1Array + CUTSIZE 190 190 + LAYERS Metal1 Via1 Metal2 + ROWCOL 1 5 ;")
         lines.append("END VIAS")
+        if self.blockages:
+            lines.append(f"BLOCKAGES {len(self.blockages)} ;")
+            lines += [f"    {blockage}" for blockage in self.blockages]
+            lines.append("END BLOCKAGES")
         lines.append(f"COMPONENTS {len(self.components)} ;")
         for name, (master, x, y) in self.components.items():
             lines.append(f"    - {name} {master} + PLACED ( {round(x * DBU)} {round(y * DBU)} ) N ;")
@@ -234,7 +241,39 @@ def test_map_within_tolerance_passes(tmp_path):
     assert code == 0, output
 
 
+def blocked_row(layout, soft):
+    # A row of 90 um in square (2, 1), with a placement blockage over all of it
+    layout.extra_rows.append("ROW ROW_extra CoreSite 310080 162540 N DO 188 BY 1 STEP 480 0 ;")
+    kind = "+ SOFT " if soft else ""
+    layout.blockages.append(f"- PLACEMENT {kind}RECT ( 310080 162540 ) ( 400320 166320 ) ;")
+
+
+def test_row_under_hard_blockage_needs_no_spares(tmp_path):
+    layout = Layout()
+    blocked_row(layout, soft=False)
+    code, output = run(tmp_path, layout)
+    assert code == 0, output
+    assert "5 of 5 squares" in output, output
+
+
 # Broken layouts
+def test_row_under_soft_blockage_needs_spares(tmp_path):
+    layout = Layout()
+    blocked_row(layout, soft=True)
+    code, output = run(tmp_path, layout)
+    assert code == 1
+    assert failed_checks(output) == {"coverage"}, output
+    assert "square (2, 1)" in output, output
+
+
+def test_unparsed_blockage_fails(tmp_path):
+    layout = Layout()
+    layout.blockages.append("- PLACEMENT RECT ( 310080 162540 ) ;")
+    code, output = run(tmp_path, layout)
+    assert code == 1
+    assert "unparsed placement blockage" in output, output
+
+
 def test_missing_type_in_one_square_fails(tmp_path):
     layout = Layout()
     layout.components["spare_1_1_a21o"][1:] = [60.0, 170.1]
