@@ -79,7 +79,12 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # The route stage repairs on global-route estimates, and its last hold and setup
 # passes resize and buffer after its electrical repair: long detours of the detailed
 # route, such as Metal1 round a strip's end, are seen only here. The margins cover
-# sign-off's maximum RC at slow, about 11% above the rules used here.
+# sign-off's maximum RC at slow, about 11% above the rules used here. Slews are
+# held to 1.0 ns (1.25 ns less the margin), well under the kit's 2.5 ns: on layout
+# 14 a veto group's read path through a nand4_1 with a slew of 1.26 ns read
+# +0.27 ns here and -0.003 ns at sign-off's maximum RC, since such slow edges
+# stretch with the wire's load.
+set_max_transition 1.25 [current_design]
 set places [cell_places]
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
@@ -88,10 +93,13 @@ route_changes $places $results/9_eco_electrical_drc.rpt
 # Setup touch-up
 # The new buffers on the core reset's long wires read up to 0.16 ns slower once
 # routed and extracted than their estimates, so setup is repaired on the routed
-# wires in a round of its own.
+# wires in a round of its own. Hold is repaired in the same round: the slew repair
+# above sped up scan hops, and on layout 14 one capture register's scan input then
+# missed hold by 0.03 ns.
 set places [cell_places]
 global_route -start_incremental
 repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 0.05
 route_changes $places $results/9_eco_setup_drc.rpt
 
 # Electrical repair after the setup touch-up
