@@ -81,8 +81,10 @@ test or run that covers it. R1 to R12 were found before design work, and R13 to 
      - A wire from a channel cannot reach the Metal5 over a strip inside a column. With 55 um channels
        and a 40 um gap one channel cut carries about 245 wires on about 182 usable tracks (135%).
      - 80 um channels, an 80 um gap, the tag compare in the channel and each cut budgeted on its own.
-       The gap, the first 200 um of each channel and the mouths hold no cells. The floorplan is
-       accepted only without global-route overflow, and 5 gcells remain (layout 13).
+       The first 200 um of each channel and the mouths hold no cells but the mouths' tie cells. The
+       east pair's read bits get repeaters in the gap at their strip's level, so that they cross over
+       the west strips. The floorplan is accepted only without global-route overflow, which layout 14
+       meets.
      - Global route overflow by layer, with the congestion map, in the floorplan check
    * - R10
      - serious

@@ -688,21 +688,30 @@ full length of the channel.
 
 The last row shows why the east pair's traffic must climb in the gap. Each strip borders exactly one
 channel, so no strip carries the traffic of two. The plan had 70 um channels, which left only 6% to spare. The
-global route of the first three-group layouts overflowed at every channel mouth, so the channels are now 80 um, and the first
-200 um inside each channel and the 50 um west of each mouth hold no cells (runs, layout 3). The
-floorplan is accepted only when global route shows no overflow. If it
-does not fit, the fallback is interleaved rows of strips with the logic between them.
+global route of the first three-group layouts overflowed at every channel mouth, so the channels are
+now 80 um, and the first 200 um inside each channel and the 50 um west of each mouth hold no cells
+but the mouths' tie cells (runs, layout 3). The floorplan is accepted only when global route shows no
+overflow. The plan's fallback, interleaved rows of strips with the logic between them, was not needed.
 
 The table leaves out the pins of the first 18 data bits of each strip, which stand in the cleared
-mouth. Their cells stand in the first rows, so their wires cross the row edge as well as the read bus
-does. About 330 nets cross the first row column of a west channel, where the cells' own shapes take
-Metal1 and Metal3 and Metal5 keep about 31 tracks in each 7.2 um of channel height. The global
-router's first phase stalls on exactly these gcells, and the rounds after it relaxes its rules set the
-final figure, with or without the upper layers routed off their tracks. The strip above the block is closed to wires along it east of the veto rows, since
-the global route otherwise takes channel 3's east read bus along it into the notch's inner corner.
-The global route of layout 13 still leaves 5 gcells 5 tracks over capacity, 4 at the first row column
-of channels 1, 2 and 3 and 1 on Metal4 at the east end of channel 2. The floorplan is therefore not
-yet accepted.
+mouth. Each bit has three pins held constant, and the tie cells of the mouth's pins stand on a row
+kept along each pin edge of the mouth, beside their pins, so that their wires stay out of the
+channel's first row column.
+
+The global route does not send the east pair's read bits over the strips by itself. On layout 13
+about half of them ran along the west channels, which then overflowed at their first row column,
+while the Metal5 over the west strips stayed mostly free. Each net from an east bank controller into
+the source select therefore gets a repeater (``sg13g2_buf_4``) on rows in the middle 60 um of the
+column gap, at the level of its bank's strip, and the source select register behind it moves into that
+level. The gap's middle gcell column keeps 30% of Metal1, Metal3 and Metal5 at each channel's level,
+so that the other wires between the columns cross at the strips' levels too. The soft blockage west of
+each mouth reaches 14.4 um above and below it, where the mouth's wires turn into the band. The strip
+above the block is closed to wires along it east of the veto rows, since the global route otherwise
+takes channel 3's east read bus along it into the notch's inner corner. The global route's model keeps
+50% of Metal2 and 60% of Metal3 over the logic rows, near what the detailed route used there, 60% and
+70% in the source select band, 80% of both in the channels' rows and 90% of every layer elsewhere.
+With these, the global route before the tree of layout 14 leaves no gcell over capacity, on placer
+seeds 1 to 5, and the floorplan is accepted.
 
 Outline
 ^^^^^^^

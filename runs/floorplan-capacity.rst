@@ -801,14 +801,93 @@ Findings:
   level. On seed 1 at 5%, 173 of the nets in the gate's gcells are the east banks' read bus and about
   100 are buffered nets into the banks. Even against the gate, the router does not send the east
   banks' read bus over the Metal5 of the west strips, which the plan gives it.
+* The router leaves the Metal5 over the west strips mostly free. On seed 5 with the lower logic
+  reserve and the gate at 30%, 249 of the east banks' 475 read bus nets pass x 2000 um in a west
+  channel and 202 over a strip. Over strip 3 Metal5 shows 112 of 274 tracks used along the whole
+  column, power straps included. These nets have no repeaters (the capture register drives the
+  source select register directly), so the way they take is the router's own choice.
 * With the mouth registers, the first row column of channel 1 still ended 16 tracks over on seed 1 (on
   Metal3 and Metal5), and on seed 2 the notch's inner corner overflowed on the nets of the veto group
   that the placer had put there and on veto_data.
 * Holding back a track where the last route overflowed made the next route worse each time. The residue
   at the first row columns is on Metal1, where the wires from the mouth meet the rows.
 
+Repeaters for the east banks' read bus (layout 14)
+---------------------------------------------------
+
+The runs above left the Metal5 over the west strips mostly free while the west channels' first row
+columns overflowed. These runs make the east banks' read bus take the way that the plan gives it.
+Each net from an east bank controller into the source select gets a repeater (``sg13g2_buf_4``) on
+rows in the middle of the column gap at the level of its bank's strip, fixed after the placement's
+repairs. All runs have the tie rows, the gap gate at 30% and the logic rows at 50% of Metal2 and 60%
+of Metal3. Flow from the netlist to the global route at 3 threads, working copies outside the
+repository, and last the committed flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 26 14
+
+   * - Change
+     - Tracks over
+     - Kept
+   * - Repeaters on rows 40 um wide in the gap
+     - 1, 6, 1, 11, 14
+     - no
+   * - and the source select registers behind them packed at the band's east edge at the strip's
+       level, 12 or 26 rows high
+     - 1, 7, 10, 12, 5, and 1, 3, 8, 13, 12
+     - no
+   * - and instead each of those registers moved up or down into its strip's level only, keeping its
+       x, with and without the gap gate
+     - 0, 3, 4, 2, 6, and 0, 6, 4, 4, 5
+     - no
+   * - Repeater rows 60 um wide, registers moved into their strip's level, seeds 1 to 10
+     - 3, 0, 2, 1, 1, 5, 6, 0, 2, 7
+     - no
+   * - and the west banks' source select registers within 40 um of their mouths
+     - 3, 2, 8, 3, 3, 3, 3, 0, 1, 5
+     - no
+   * - and the registers spread evenly over their strip's level instead
+     - 3, 3, 0, 2, 3, 3, 6, 1, 3, 2
+     - no
+   * - Rows 60 um wide, registers moved into their strip's level, and the soft blockage west of each
+       mouth reaching two gcells (14.4 um) above and below it, seeds 1 to 10
+     - 0, 0, 0, 0, 0, 0, 0, 2, 3, 0
+     - yes
+   * - The same in the committed flow, seeds 1 to 5
+     - 0, 0, 0, 0, 0
+     - yes
+   * - and spare clusters on the repeater rows that hold no repeater (layout 14)
+     - 0, 1, 3, 0, 1
+     - yes
+   * - and the rows in the mouths' soft blockages taken out, seeds 2 and 3
+     - 18, 2
+     - no
+
+Findings:
+
+* With the repeaters, 411 of the 480 repeated nets pass x 2000 um over a west strip on layout 14, and
+  38 in a west channel. Without them (seed 5 with the lower logic reserve, section above), 249 of 475
+  passed in a west channel.
+* The registers packed at the band's edge made their own congestion there. Moved only in y, they
+  left the rest of the band's placement as it was.
+* What remains on seeds 2, 3 and 5 of layout 14 is one track on Metal2 or Metal4 in the band's last
+  gcell column (x 1648.8 um), which holds a TopMetal1 strap with its rails' via stacks, at the level
+  of strip 4 just below channel 2's mouth, and once one track at the gap gate. The spare clusters in
+  the gap moved the placement enough to bring these back, which the earlier five seeds had not shown.
+* The soft blockages west of the mouths leave the mouths' wires room to turn into the band. Taller
+  by two gcells, they cleared the overflow below channel 2's mouth that every earlier run of this
+  table had.
+
 What is open
 ------------
+
+Layout 14's global route before the tree leaves no gcell over capacity, and the floorplan check
+passes its route_overflow item, so the floorplan is accepted under R9. Placer seeds 2 to 5 of the same
+flow (``make grt SEED=N LAYOUT_DIR=build/seedN THREADS=3``) end at 1, 3, 0 and 1 tracks, in the band's
+last gcell column below channel 2's mouth and once at the gap gate, so the margin there is small.
+
+Earlier, on layout 13:
 
 Layout 13 is layout 11's placement under the corrected capacity, with the SRAM clock lead in the
 pre-tree global route. The floorplan check on it counts 5 gcells over capacity by one track each
@@ -837,7 +916,8 @@ west half, at the block's west face and the notch's inner corner. None of the ch
 none is kept. The plan's fallback, rows of strips interleaved with logic, is the change not yet
 tried. It moves strips out of the quarter under the notch and so redraws the floorplan, the pins and
 the placement of every unit. The probe with taller channels shows that it must also widen the way
-from the block into the west half, not the channels alone.
+from the block into the west half, not the channels alone. Layout 14 took the east banks' read bus out
+of the west channels instead (section above).
 
 Earlier, on layout 12:
 
