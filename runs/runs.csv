@@ -16,3 +16,5 @@ layout-10,2026-12-24,89d56f2,whole sign-off,3,117656,0.245,,0,0.044,45,0,2661070
 layout-11,2026-12-24,7638df1,whole sign-off,3,117656,0.197,,0,0.105,13,0,2659649,SIGNOFF PASS; strip above the block closed to wires along it and Metal1 kept in the mouths' soft blockages; GR overflow in gcells before the tree (listed)
 layout-12,2026-12-24,a9bc51a,whole sign-off,3,117656,0.168,,0,0.077,10,0,2659517,SIGNOFF PASS; source select band cut as one box and a second electrical repair in the routed ECO; GR overflow in gcells before the tree (listed)
 layout-13,2026-12-24,c3a8a78,whole sign-off,3,117656,0.197,,0,0.103,5,0,2661153,SIGNOFF PASS; capacity regions no longer inverted at their edges and cuts set from the detailed route's use; SRAM lead in the pre-tree global route; GR overflow in gcells before the tree (listed)
+layout-14-first,2026-12-25,ae34ce8,whole sign-off,3,117656,-0.003,,-0.003,0.098,0,0,2669900,SIGNOFF FAIL on one setup item at slow (slack); repeaters for the east banks' read bus in the gap; GR before the tree without overflow
+layout-14,2026-12-25,465a50e,whole sign-off,3,117656,0.069,,0,0.076,0,0,2679800,SIGNOFF PASS; east banks' read bus over the west strips through repeaters in the gap and tie rows in the mouths; routed ECO holds slews to 1.0 ns and repairs hold; GR before the tree without overflow
