@@ -1,7 +1,7 @@
 # Monohull-SVC sign-off limits, from the specification's targets
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 230000                      # ceiling: twice the planned 115,000 at six veto groups
+cells = 230000                      # ceiling: twice the planned size of about 115,000 cells
 
 [limits]
 ir_drop_pct = 3.0                   # static drop per rail
@@ -82,3 +82,9 @@ max = 32
 [[goal]]
 figure = "bench_veto_latency_cycles"
 max = 32
+
+# Outline at RTL freeze: 3,905,595 um2 of instances fill the L-shaped core to 62%
+# (6,299,347 um2), which with 10 um margins is a box of about 8.57 mm2
+[[goal]]
+figure = "die_area_um2"
+max = 8570000
