@@ -115,6 +115,34 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 make_tracks TopMetal1
 set_routing_layers -signal Metal1-Metal5
 
+# Notch obstructions
+# The database covers the notch with an obstruction on every layer that ends
+# exactly on the notch's edges. The router counts a pin that touches one as a
+# short, which gave a marker at each timing and veto pin on those edges. On the
+# routing layers the obstruction is drawn again one minimum spacing back from the
+# edges. No wire fits into that sliver, since it would have to keep the same
+# spacing from the obstruction.
+set redrawn 0
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  set layer [$box getTechLayer]
+  if {![$obstruction isSystemReserved] || [$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > 5} {
+    continue
+  }
+  set spacing [$layer getSpacing]
+  set x0 [expr {[$box xMin] + $spacing}]
+  set y0 [expr {[$box yMin] + $spacing}]
+  set x1 [$box xMax]
+  set y1 [$box yMax]
+  odb::dbObstruction_destroy $obstruction
+  odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1
+  incr redrawn
+}
+if {$redrawn != 5} {
+  error "expected the notch's obstructions on Metal1 to Metal5, found $redrawn"
+}
+puts "floorplan: notch obstructions on Metal1 to Metal5 set back by one spacing"
+
 # Macro placement
 # The global router works on gcells of 7.2 um (15 Metal2 tracks) from the die's
 # origin. Where a pin edge lies less than 1 um from the gcell boundary on its
