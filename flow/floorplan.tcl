@@ -50,24 +50,37 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 # Each pair is a lower strip flipped (MX) with its pins on top and an upper strip
 # upright (R0) with its pins below, so both face the channel between them. The
 # strips snap to the rows, which leaves a sliver between pairs that the halo closes.
+# Each channel is sized for its own traffic. On layout 14, whose channels were all
+# 81.56 um, the busiest cross-sections of channels 1 and 2 carried 279 and 262
+# wires and those of channels 0 and 3 216 and 238, so channels 1 and 2 keep their
+# width and channels 0 and 3 lose two rows.
 set sram [$db findMaster $sram_master]
 set strip_width [expr {double([$sram getWidth]) / $dbu}]
 set strip_height [expr {double([$sram getHeight]) / $dbu}]
-set channel 80.0
+set channels {72.0 80.0 80.0 72.0}
 set column_gap 80.0
 set notch_clearance 40.0
 set halo 4.0
-set upper_offset [snap_up [expr {$strip_height + $channel}] $row_height]
-set pair_pitch [expr {$upper_offset + [snap_up $strip_height $row_height]}]
-set block_height [expr {3 * $pair_pitch + $upper_offset + $strip_height}]
-set block_width [expr {2 * $strip_width + $column_gap + 2 * $site_width}]
+set pair_base {}
+set upper_offsets {}
+set base 0.0
+foreach channel $channels {
+  set upper_offset [snap_up [expr {$strip_height + $channel}] $row_height]
+  lappend pair_base $base
+  lappend upper_offsets $upper_offset
+  set base [expr {$base + $upper_offset + [snap_up $strip_height $row_height]}]
+}
+set block_height [expr {[lindex $pair_base end] + [lindex $upper_offsets end] + $strip_height}]
 
 # Outline
 # The die is a box of width over height $aspect with its northeast quarter notched
 # out. Its area comes from the instances at the target utilization of the L-shaped
 # core. Half the height must hold the macro block, its clearance below the notch
 # and the south margin; where it does not, the box is made taller and narrower at
-# the same area. The width never leaves the block west of the notch.
+# the same area. The block only has to lie below the notch, so it may reach west
+# past the notch's inner corner. The height snaps up to two rows, so that the
+# notch lies on a row edge, and the width then comes from the core area and
+# snaps to the nearest two sites.
 set utilization 0.62
 set aspect 1.3
 set margin 10.0
@@ -77,18 +90,13 @@ set core_l_area [expr {$instance_area / $utilization}]
 set b [expr {2 * $aspect * $margin_y + 2 * $margin_x}]
 set c [expr {4 * $margin_x * $margin_y - $core_l_area}]
 set height [expr {($b + sqrt($b * $b - 3 * $aspect * $c)) / (1.5 * $aspect)}]
-set width [expr {$aspect * $height}]
 set height_min [expr {2 * ($margin_y + $block_height + $notch_clearance)}]
 if {$height < $height_min} {
   set height $height_min
-  set width [expr {($core_l_area + 2 * $margin_x * ($height - 2 * $margin_y)) / (0.75 * $height - 2 * $margin_y)}]
 }
-set width_min [expr {2 * ($margin_x + $block_width)}]
-if {$width < $width_min} {
-  set width $width_min
-}
-set width [snap_up $width [expr {2 * $site_width}]]
 set height [snap_up $height [expr {2 * $row_height}]]
+set width [expr {($core_l_area + 2 * $margin_x * ($height - 2 * $margin_y)) / (0.75 * $height - 2 * $margin_y)}]
+set width [expr {round($width / (2 * $site_width)) * 2 * $site_width}]
 set notch_x [expr {$width / 2}]
 set notch_y [expr {$height / 2}]
 
@@ -102,7 +110,7 @@ initialize_floorplan -site CoreSite \
                    $margin_x [expr {$height - $margin_y}]]
 
 set core_l_area [expr {($width - 2 * $margin_x) * ($height - 2 * $margin_y) - $notch_x * $notch_y}]
-puts [format "floorplan: instances %.0f um2, die %.2f x %.2f um, L-shaped core %.0f um2, utilization %.1f%%" \
+puts [format "floorplan: instances %.0f um2, die %.2f x %.2f um, L-shaped core %.0f um2, utilization %.2f%%" \
   $instance_area $width $height $core_l_area [expr {100 * $instance_area / $core_l_area}]]
 puts [format "floorplan: half height %.2f um, needed %.2f um (block %.2f, clearance %.0f, margin %.2f)" \
   $notch_y [expr {$height_min / 2}] $block_height $notch_clearance $margin_y]
@@ -161,7 +169,7 @@ set index 0
 foreach entry $macros {
   set pair [expr {$index / 4}]
   set x [expr {($index / 2) % 2 ? $east_x : $west_x}]
-  set y [expr {$margin_y + $pair * $pair_pitch}]
+  set y [expr {$margin_y + [lindex $pair_base $pair]}]
   set pin_edge [expr {$y + $strip_height}]
   set lift [expr {[snap_up $pin_edge $gcell] - $pin_edge}]
   if {$lift < $pin_clearance} {
@@ -170,7 +178,7 @@ foreach entry $macros {
   set orientation MX
   set channel_bottom($pair) [expr {$y + $strip_height}]
   if {$index % 2} {
-    set y [expr {$y + $upper_offset}]
+    set y [expr {$y + [lindex $upper_offsets $pair]}]
     set drop [expr {$y - [snap_down $y $gcell]}]
     if {$drop < $pin_clearance} {
       set y [expr {round(($y - $drop - $upper_step) * $dbu) / double($dbu)}]
