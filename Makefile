@@ -246,14 +246,14 @@ $(LAYOUT_DIR)/clock_report_%.txt: $(LAYOUT_DIR)/10_final.odb scripts/clock_repor
 floorplan-check: $(LAYOUT_DIR)/floorplan_check.txt
 	@cat $<
 
-FLOORPLAN_CHECK_INPUTS := scripts/floorplan_check.tcl $(wildcard flow/*.tcl) signoff/pending $(LAYOUT_DIR)/6_stitch.def \
+FLOORPLAN_CHECK_INPUTS := scripts/floorplan_check.tcl $(wildcard flow/*.tcl) signoff/pending $(LAYOUT_NETLIST) $(LAYOUT_DIR)/6_stitch.def \
   $(LAYOUT_DIR)/7_grt.guide $(LAYOUT_DIR)/7_grt_congestion.map
 
 $(LAYOUT_DIR)/floorplan_check.sha: FORCE $(LAYOUT_DIR)/7_grt.odb
 	$(call stamp,$(FLOORPLAN_CHECK_INPUTS),)
 
 $(LAYOUT_DIR)/floorplan_check.txt: $(LAYOUT_DIR)/floorplan_check.sha
-	CHECK_DEF=$(LAYOUT_DIR)/6_stitch.def CHECK_GUIDE=$(LAYOUT_DIR)/7_grt.guide \
+	CHECK_DEF=$(LAYOUT_DIR)/6_stitch.def CHECK_NETLIST=$(LAYOUT_NETLIST) CHECK_GUIDE=$(LAYOUT_DIR)/7_grt.guide \
 	  CHECK_MAP=$(LAYOUT_DIR)/7_grt_congestion.map CHECK_FLOW=flow CHECK_PENDING=signoff/pending \
 	  $(OPENROAD) -no_init -exit scripts/floorplan_check.tcl > $@.log 2>&1 \
 	  || { grep -E "^(PASS|OPEN|FAIL)|^floorplan check" $@.log; exit 1; }

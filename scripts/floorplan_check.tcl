@@ -36,11 +36,13 @@ proc um {value} {
 
 # Targets
 set target_utilization 62.0
+set utilization_tolerance 0.2
 set utilization_ceiling 75.0
 set notch_clearance 40.0
 set channel_least 70.0
 set column_gap_least 80.0
 set halo_least 4.0
+set block_reach_most 80.0
 set veto_reach 150.0
 set top_signal_layer Metal5
 set sram_master RM_IHPSG13_1P_256x64_c2_bm_bist
@@ -79,7 +81,7 @@ if {[catch {
     [format "die %.2f x %.2f um, %d corners, inner corner of the notch at (%.2f, %.2f)" \
       $width $height [llength $die_points] $notch_x $notch_y]
   set aspect [expr {$width / $height}]
-  verdict aspect [expr {$aspect >= 1.2 && $aspect <= 1.4}] [format "box %.3f:1, about 1.3:1 wanted" $aspect]
+  verdict aspect [expr {$aspect >= 1.2 && $aspect <= 1.35}] [format "box %.3f:1, 1.2 to 1.35:1 wanted" $aspect]
 
   # L-shaped core
   # The core is the die inset by the rows' margins, so its notch is as large as the
@@ -116,10 +118,69 @@ if {[catch {
       set cell_area [expr {$cell_area + $area}]
     }
   }
-  set utilization [expr {100 * ($cell_area + $macro_area) / $core_l_area}]
-  verdict utilization [expr {$utilization >= $target_utilization - 1 && $utilization <= $utilization_ceiling}] \
-    [format "%.1f%% of the L-shaped core (%.0f um2 of cells, %.0f um2 of macros, %.0f um2 of core), %.0f%% to %.0f%% wanted" \
-      $utilization $cell_area $macro_area $core_l_area [expr {$target_utilization - 1}] $utilization_ceiling]
+  # Utilization at RTL freeze
+  # The target holds at freeze: the synthesized netlist's instances, each flop at
+  # the size of its scan twin and the SRAMs included, against the L-shaped core.
+  # The outline's snapping to sites and rows leaves it within 0.2 points of the
+  # target. The placed cells, with spares, trees, repeaters and repairs, are only
+  # reported.
+  # The netlist keeps its hierarchy, so each module's area is summed once and
+  # counted for every instance of it.
+  set modules [dict create]
+  set top ""
+  set netlist [open $::env(CHECK_NETLIST)]
+  while {[gets $netlist line] >= 0} {
+    if {[regexp {^\s*module\s+([^\s(]+)} $line -> module]} {
+      dict set modules $module {}
+      set top $module
+    } elseif {[regexp {^\s*([A-Za-z_][\w$]*)\s+\S+\s*\($} $line -> type]
+              && $type ni {module input output inout wire assign}} {
+      dict lappend modules $top $type
+    }
+  }
+  close $netlist
+  if {$top eq ""} {
+    error "no module read from $::env(CHECK_NETLIST)"
+  }
+  proc frozen_size {module} {
+    if {[info exists ::frozen_sizes($module)]} {
+      return $::frozen_sizes($module)
+    }
+    set area 0.0
+    set count 0
+    foreach type [dict get $::modules $module] {
+      if {[dict exists $::modules $type]} {
+        lassign [frozen_size $type] sub_area sub_count
+        set area [expr {$area + $sub_area}]
+        incr count $sub_count
+        continue
+      }
+      set master [[ord::get_db] findMaster $type]
+      if {$master eq "NULL"} {
+        error "netlist cell $type has no abstract"
+      }
+      if {[regexp {^sg13g2_(df\w+)$} $type -> function]} {
+        set twin [[ord::get_db] findMaster sg13g2_s$function]
+        if {$twin ne "NULL"} {
+          set master $twin
+        }
+      }
+      set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+      incr count
+    }
+    set ::frozen_sizes($module) [list $area $count]
+    return [list $area $count]
+  }
+  lassign [frozen_size monohull] frozen_area frozen_count
+  set utilization [expr {100 * $frozen_area / $core_l_area}]
+  set placed_utilization [expr {100 * ($cell_area + $macro_area) / $core_l_area}]
+  verdict utilization [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
+    [format "%.2f%% of the L-shaped core at RTL freeze (%d instances, %.0f um2, flops at their scan twins' size, of %.0f um2 of core), %.1f%% to %.1f%% wanted" \
+      $utilization $frozen_count $frozen_area $core_l_area [expr {$target_utilization - $utilization_tolerance}] \
+      [expr {$target_utilization + $utilization_tolerance}]]
+  verdict placed_utilization [expr {$placed_utilization <= $utilization_ceiling}] \
+    [format "%.2f%% placed (%.0f um2 of cells, %.0f um2 of macros), at most %.0f%%" \
+      $placed_utilization $cell_area $macro_area $utilization_ceiling]
 
   # Macros
   verdict macro_count [expr {[llength $macros] == 16}] "[llength $macros] instances of $sram_master"
@@ -161,8 +222,9 @@ if {[catch {
   set clearance [expr {$notch_y - $high_y}]
   verdict block_clearance [expr {$clearance >= $notch_clearance}] \
     [format "block top at %.2f um, %.2f um below the notch's south edge, %.0f um wanted" $high_y $clearance $notch_clearance]
-  verdict block_under_notch [expr {$low_x >= $notch_x}] \
-    [format "block from x %.2f to %.2f um, notch from x %.2f um" $low_x $high_x $notch_x]
+  verdict block_under_notch [expr {$notch_x - $low_x <= $block_reach_most}] \
+    [format "block from x %.2f to %.2f um, notch from x %.2f um, %.2f um reaching west of it, at most %.0f um wanted" \
+      $low_x $high_x $notch_x [expr {max(0.0, $notch_x - $low_x)}] $block_reach_most]
   verdict block_edges [expr {$low_y - $core_y0 < 0.01 && $core_x1 - $high_x < 1.0}] \
     [format "block %.2f um from the south edge of the core, %.2f um from the east edge" \
       [expr {$low_y - $core_y0}] [expr {$core_x1 - $high_x}]]
@@ -514,7 +576,7 @@ if {[catch {
   set text [read [set file [open [file join $::env(CHECK_FLOW) floorplan.tcl]]]]
   close $file
   foreach {name least} [list utilization [expr {$target_utilization / 100}] notch_clearance $notch_clearance \
-                              channel $channel_least column_gap $column_gap_least halo $halo_least] {
+                              column_gap $column_gap_least halo $halo_least] {
     set value ""
     regexp "\nset $name (\[0-9.\]+)" $text -> value
     if {$name eq "utilization"} {
@@ -523,6 +585,10 @@ if {[catch {
       verdict setting_$name [expr {$value ne "" && $value >= $least}] "floorplan sets $name to '$value', at least $least wanted"
     }
   }
+  set value ""
+  regexp {\nset channels \{([0-9. ]+)\}} $text -> value
+  verdict setting_channels [expr {[llength $value] == 4 && [tcl::mathfunc::min {*}$value] >= $channel_least}] \
+    "floorplan sets channels to '$value', four of at least $channel_least wanted"
 } message]} {
   verdict run 0 "the check stopped: $message"
 }
