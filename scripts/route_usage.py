@@ -9,7 +9,9 @@ the floorplan from the DEF's macros and the source select band's region: channel
 channel mouths, the column gap, over the macros, the band, and the other rows. For each
 part and layer it prints the mean and the 95th and 99th percentiles of local and other
 use, and the largest total, so that the global route's capacity cuts can be set beside
-what the detailed router used.
+what the detailed router used. With --channels it prints instead, for each channel and column,
+the most wires that cross one line across the channel, on Metal3 and Metal5 and with Metal1, beside
+the tracks that Metal3 and Metal5 give there.
 """
 
 import argparse
@@ -141,6 +143,37 @@ def parts(macros, band, units):
     return part
 
 
+def channel_cross_sections(macros, nets, units):
+    """Yields each channel and column with its widest crossing: x, Metal3 and Metal5 wires, all wires, tracks."""
+    lows = sorted({x for x, _, _ in macros})
+    column = sorted((y / units, orient) for x, y, orient in macros if x == lows[0])
+    channels = [(low + STRIP[1], high) for (low, low_orient), (high, high_orient) in zip(column, column[1:])
+                if low_orient == "FS" and high_orient == "N"]
+    if len(channels) != 4:
+        raise ValueError(f"found {len(channels)} channels in the west column, expected 4")
+    starts = [lows[0] / units, lows[-1] / units]
+    for index, (bottom, top) in enumerate(channels):
+        steps = defaultdict(lambda: defaultdict(int))
+        for net in nets:
+            for layer, x0, y0, x1, y1 in net:
+                if y0 != y1 or layer not in ("Metal1", "Metal3", "Metal5") or not bottom < y0 / units < top:
+                    continue
+                low, high = sorted((x0 / units, x1 / units))
+                steps[layer][int(low) + 1] += 1
+                steps[layer][int(high) + 1] -= 1
+        for name, start in zip(("west", "east"), starts):
+            best = (0, 0, 0)
+            counts = {layer: 0 for layer in ("Metal1", "Metal3", "Metal5")}
+            for x in range(int(start) + 1, int(start + STRIP[0])):
+                for layer in counts:
+                    counts[layer] += steps[layer].get(x, 0) if x > int(start) + 1 else sum(
+                        value for key, value in steps[layer].items() if key <= x)
+                upper = counts["Metal3"] + counts["Metal5"]
+                if upper > best[1]:
+                    best = (x, upper, upper + counts["Metal1"])
+            yield index, name, top - bottom, best, 2 * int((top - bottom) / 0.42)
+
+
 def percentile(values, share):
     values = sorted(values)
     return values[min(len(values) - 1, int(share * len(values)))]
@@ -149,12 +182,22 @@ def percentile(values, share):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", help="routed DEF")
+    parser.add_argument("--channels", action="store_true", help="widest crossing of each channel instead")
     args = parser.parse_args()
     try:
         units, macros, band, nets = read_def(args.def_file)
     except (OSError, ValueError) as error:
         print(f"route usage: {error}", file=sys.stderr)
         return 1
+    if args.channels:
+        try:
+            print("channel column height_um x_um metal3_metal5 with_metal1 tracks share")
+            for index, name, height, (x, upper, every), tracks in channel_cross_sections(macros, nets, units):
+                print(f"{index} {name} {height:.2f} {x} {upper} {every} {tracks} {upper / tracks:.2f}")
+        except ValueError as error:
+            print(f"route usage: {error}", file=sys.stderr)
+            return 1
+        return 0
     try:
         part = parts(macros, band, units)
     except ValueError as error:
