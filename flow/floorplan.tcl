@@ -51,9 +51,9 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 # upright (R0) with its pins below, so both face the channel between them. The
 # strips snap to the rows, which leaves a sliver between pairs that the halo closes.
 # Each channel is sized for its own traffic. On layout 14, whose channels were all
-# 81.56 um, the busiest cross-sections of channels 1 and 2 carried 279 and 262
-# wires and those of channels 0 and 3 216 and 238, so channels 1 and 2 keep their
-# width and channels 0 and 3 lose two rows.
+# 81.56 um, the busiest cross-sections of channels 1 and 2 carried 278 and 258
+# wires on Metal3 and Metal5 and those of channels 0 and 3 216 and 251, so channels
+# 1 and 2 keep their width and channels 0 and 3 lose two rows.
 set sram [$db findMaster $sram_master]
 set strip_width [expr {double([$sram getWidth]) / $dbu}]
 set strip_height [expr {double([$sram getHeight]) / $dbu}]
