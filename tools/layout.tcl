@@ -28,3 +28,9 @@ proc check_routed_wires {} {
 proc write_layout_gds {technology cells allow_empty path} {
   write_gds -tech $technology -cells $cells -allow_empty $allow_empty $path
 }
+
+# Detailed route of a metal-only change
+# Antenna violations are cured with metal bridges alone, since a diode would add a cell.
+proc route_metal_only {drc_report} {
+  detailed_route -output_drc $drc_report -bridge_antennas -verbose 1
+}
