@@ -242,6 +242,18 @@ $(LAYOUT_DIR)/clock_report_%.txt: $(LAYOUT_DIR)/10_final.odb scripts/clock_repor
 	  CHECK_PENDING=signoff/pending CHECK_OUT=$@.new $(call pnr,scripts/clock_report.tcl,$(LAYOUT_DIR)/clock_report_$*.log)
 	mv $@.new $@
 
+# Slack on the paths that revision B0 changes, at the slow and fast corners
+.PHONY: b0-paths
+B0_PATH_REPORTS := $(LAYOUT_DIR)/b0_paths_slow.tsv $(LAYOUT_DIR)/b0_paths_fast.tsv
+
+b0-paths: $(B0_PATH_REPORTS)
+	@cat $^
+
+$(LAYOUT_DIR)/b0_paths_%.tsv: $(LAYOUT_DIR)/10_final.odb scripts/b0_paths.tcl tools/layout.tcl $(FUNC_SDC)
+	CHECK_DB=$(LAYOUT_DIR)/final.odb CHECK_SDC=$(firstword $(FUNC_SDC)) CHECK_CORNER=$* CHECK_RULES=$(EXTRACTION_RULES) \
+	  CHECK_OUT=$@.new $(call pnr,scripts/b0_paths.tcl,$(LAYOUT_DIR)/b0_paths_$*.log)
+	mv $@.new $@
+
 # Floorplan targets on the placed layout
 floorplan-check: $(LAYOUT_DIR)/floorplan_check.txt
 	@cat $<
@@ -341,3 +353,4 @@ own-checks: equiv equiv-layout reset-x scan-shift floorplan-check capacity-probe
 
 signoff: own-checks
 	signoff run signoff/monohull.toml -j $(THREADS) --record
+
