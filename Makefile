@@ -354,5 +354,5 @@ own-checks: equiv equiv-layout reset-x scan-shift floorplan-check capacity-probe
 signoff: own-checks
 	signoff run signoff/monohull.toml -j $(THREADS) --record
 
-# Revision B0
-include eco/b0.mk
+# Revision B0 and the hand-off views
+include eco/b0.mk eco/eco.mk
