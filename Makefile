@@ -197,7 +197,7 @@ pictures: $(LAYOUT_DIR)/place_congestion.png
 routed-pictures: $(LAYOUT_DIR)/routed_congestion.png
 
 $(LAYOUT_DIR)/7_grt.def: $(LAYOUT_DIR)/7_grt.odb ;
-$(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/spares.csv: $(LAYOUT_DIR)/10_final.odb ;
+$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/spares.csv: $(LAYOUT_DIR)/10_final.odb ;
 
 # Active and metal fill
 # Filler shapes go into the top cell of a copy of the final GDS, on the layers under the kit's
@@ -355,4 +355,4 @@ signoff: own-checks
 	signoff run signoff/monohull.toml -j $(THREADS) --record
 
 # Revision B0 and the hand-off views
-include eco/b0.mk eco/eco.mk
+include eco/b0.mk eco/eco.mk handoff.mk
