@@ -93,12 +93,15 @@ route_changes $places $results/9_eco_electrical_drc.rpt
 # Setup touch-up
 # The new buffers on the core reset's long wires read up to 0.16 ns slower once
 # routed and extracted than their estimates, so setup is repaired on the routed
-# wires in a round of its own. Hold is repaired in the same round: the slew repair
-# above sped up scan hops, and on layout 14 one capture register's scan input then
-# missed hold by 0.03 ns.
+# wires in a round of its own. It aims 0.1 ns past zero: on layout 15 this stage
+# left the shot controller's query compare at 0.000 ns here and +0.023 ns at
+# sign-off, and the B0 respin, which may add no cell, is signed off on this same
+# database. Hold is repaired in the same round: the slew repair above sped up scan
+# hops, and on layout 14 one capture register's scan input then missed hold by
+# 0.03 ns.
 set places [cell_places]
 global_route -start_incremental
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin 0.1 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 route_changes $places $results/9_eco_setup_drc.rpt
 
