@@ -353,6 +353,15 @@ own-checks: equiv equiv-layout reset-x scan-shift floorplan-check capacity-probe
 
 signoff: own-checks
 	signoff run signoff/monohull.toml -j $(THREADS) --record
+	$(MAKE) --no-print-directory signoff-b0
+
+# Revision B0 on the signed-off A0 layout: the ECO with its own checks, the XOR, the proof, the changed
+# paths' slack, then the sign-off command on B0's configuration
+.PHONY: signoff-b0 b0-checks
+b0-checks: eco-b0 xor-b0 equiv-b0 b0-synth b0-eco-paths b0-paths
+
+signoff-b0: b0-checks
+	signoff run signoff/monohull_b0.toml -j $(THREADS) --record
 
 # Revision B0 and the hand-off views
 include eco/b0.mk eco/eco.mk handoff.mk

@@ -1,7 +1,11 @@
 # Hand-off views of a routed layout for chip integration
-# A0 by default. B0: make handoff HANDOFF_LAYOUT_DIR=build/b0/eco HANDOFF_DIR=build/handoff/b0
-#   HANDOFF_SIGNOFF_DIR=build/signoff/monohull_b0 HANDOFF_SPARE_MAP=
-.PHONY: handoff
+# make handoff writes A0's views and then B0's. handoff-views writes one revision's, A0 by default.
+.PHONY: handoff handoff-views
+
+handoff:
+	$(MAKE) --no-print-directory handoff-views
+	$(MAKE) --no-print-directory handoff-views HANDOFF_LAYOUT_DIR=$(B0_DIR)/eco HANDOFF_DIR=build/handoff/b0 \
+	  HANDOFF_SIGNOFF_DIR=build/signoff/$(TOP)_b0 HANDOFF_SPARE_MAP=
 
 HANDOFF_LAYOUT_DIR ?= build/flow
 HANDOFF_DIR ?= build/handoff/a0
@@ -20,7 +24,7 @@ HANDOFF_VIEWS := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_D
   $(HANDOFF_SPEF_FILES) $(HANDOFF_SDC_FILES) $(if $(HANDOFF_SPARE_MAP),$(HANDOFF_DIR)/spares.csv)
 HANDOFF_CHECK := $(HANDOFF_DIR)/lef_pin_check.txt
 
-handoff: $(HANDOFF_CHECK)
+handoff-views: $(HANDOFF_CHECK)
 	@cat $<
 	@ls -l $(HANDOFF_VIEWS)
 

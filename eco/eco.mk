@@ -1,6 +1,6 @@
 # Revision B0 on the A0 layout: the metal-only ECO, the base-layer XOR and the equivalence proof
 # The ECO script reads the A0 database of A0_LAYOUT_DIR and writes B0's views into build/b0/eco.
-.PHONY: eco-b0 xor-b0 equiv-b0
+.PHONY: eco-b0 xor-b0 equiv-b0 b0-eco-paths
 
 A0_LAYOUT_DIR ?= build/flow
 B0_DIR ?= build/b0
@@ -20,7 +20,7 @@ $(B0_ECO_DIR)/inputs.sha: FORCE $(A0_LAYOUT_DIR)/10_final.odb
 $(B0_ECO_REPORT): $(B0_ECO_DIR)/inputs.sha
 	$(B0_ECO_COMMAND) > $(B0_ECO_DIR)/eco.log 2>&1 || { tail -n 30 $(B0_ECO_DIR)/eco.log; exit 1; }
 
-$(B0_ECO_DIR)/final.v $(B0_ECO_DIR)/final.def $(B0_ECO_DIR)/final.gds: $(B0_ECO_REPORT) ;
+$(B0_ECO_DIR)/final.odb $(B0_ECO_DIR)/final.v $(B0_ECO_DIR)/final.def $(B0_ECO_DIR)/final.gds: $(B0_ECO_REPORT) ;
 
 # Base layers of the B0 GDS against A0's
 B0_XOR := $(B0_ECO_DIR)/xor.txt
@@ -56,3 +56,14 @@ $(B0_EQUIV_RESULT): $(B0_EQUIV_DIR)/inputs.sha
 	python3 scripts/remove_ports.py $(B0_ECO_DIR)/final.v --top $(TOP) $(addprefix --port ,$(SCAN_OUTPUTS)) \
 	  -o $(B0_EQUIV_DIR)/netlist.v
 	$(call prove,$(TOP),$(BUILD_ROOT),$(B0_EQUIV_DIR:build/%=%)/job.yaml,$(B0_EQUIV_DIR:build/%=%)/reference.v,$(B0_EQUIV_DIR:build/%=%)/netlist.v,$(SYNTH_DIR:build/%=%)/stages,$(FUNCTIONAL_MODE),$(EQUIV_LAYOUT_BUDGET))
+
+# Slack on the changed paths of the B0 layout, at the slow and fast corners
+B0_ECO_PATHS := $(B0_ECO_DIR)/b0_paths_slow.tsv $(B0_ECO_DIR)/b0_paths_fast.tsv
+
+b0-eco-paths: $(B0_ECO_PATHS)
+	@cat $^
+
+$(B0_ECO_DIR)/b0_paths_%.tsv: $(B0_ECO_REPORT) scripts/b0_paths.tcl tools/layout.tcl $(FUNC_SDC)
+	CHECK_DB=$(B0_ECO_DIR)/final.odb CHECK_SDC=$(firstword $(FUNC_SDC)) CHECK_CORNER=$* CHECK_RULES=$(EXTRACTION_RULES) \
+	  CHECK_OUT=$@.new $(call pnr,scripts/b0_paths.tcl,$(B0_ECO_DIR)/b0_paths_$*.log)
+	mv $@.new $@
