@@ -26,6 +26,7 @@ step() {
 step model python3 -m pytest -q tests/test_model.py scripts/test_spare_check.py
 step function signoff run signoff/monohull.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function
 step bench-four-state make bench-four-state
+step b0-function bash -c "make b0-source && signoff run signoff/monohull_b0.toml --only lock,design,bench -j 8 --out build/signoff/ci_b0_function"
 
 # Synthesis and equivalence
 step synthesis make synth cells
@@ -47,6 +48,11 @@ step routed make final routed-pictures
 step route-check python3 scripts/route_check.py build/flow/9_eco_drc.rpt --final-log build/flow/10_final.log --def build/flow/final.def --pending signoff/pending
 step spare-check make spare-check
 step clock-report make clock-report
+
+# Revision B0 on the routed A0 layout
+step b0-eco make eco-b0
+step b0-xor make xor-b0
+step b0-equivalence make equiv-b0
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
