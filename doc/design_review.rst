@@ -2,7 +2,8 @@ Monohull-SVC design review
 ==========================
 
 Faults found in the plan of Monohull-SVC, each shown by a failing case, with the fix we adopted and the
-test or run that covers it. R1 to R12 were found before design work, and R13 to R18 later.
+test or run that covers it. R1 to R12 were found before design work, R13 to R18 later, and R19 to R22 in a review of the floorplan
+at the outline goal (layout 15), whose channel widths and block place changed.
 
 .. list-table::
    :header-rows: 1
@@ -80,18 +81,19 @@ test or run that covers it. R1 to R12 were found before design work, and R13 to 
      - serious
      - A wire from a channel cannot reach the Metal5 over a strip inside a column. With 55 um channels
        and a 40 um gap one channel cut carries about 245 wires on about 182 usable tracks (135%).
-     - 80 um channels, an 80 um gap, the tag compare in the channel and each cut budgeted on its own.
-       The first 200 um of each channel and the mouths hold no cells but the mouths' tie cells. The
-       east pair's read bits get repeaters in the gap at their strip's level, so that they cross over
-       the west strips. The floorplan is accepted only without global-route overflow, which layout 14
-       meets.
+     - Channels sized by their traffic (74.0, 81.56, 81.56 and 74.0 um on rows), an 80 um gap, the
+       tag compare in the channel and each cut budgeted on its own. The first 200 um of each channel
+       and the mouths hold no cells but the mouths' tie cells. The east pair's read bits get repeaters
+       in the gap at their strip's level, so that they cross over the west strips. The floorplan is
+       accepted only without global-route overflow, which layouts 14 and 15 meet.
      - Global route overflow by layer, with the congestion map, in the floorplan check
    * - R10
      - serious
      - 25,000 scan flops and 1.49 mm2 of SRAM do not fit 3.4 mm2. A 3.1 x 2.4 mm box is 68 to 71% full,
        and the 1,210 um macro block does not fit under the notch of a 2.4 mm box.
      - Size from about 3.9 mm2. Half the box height must hold the macro block, the 40 um clearance
-       and the core margin, checked on its own.
+       and the core margin, checked on its own. The block may reach west past the notch's corner, and
+       utilization is checked at the frozen instance area (62.00% on layout 15).
      - First synthesis area report, floorplan check
    * - R11
      - moderate
@@ -153,3 +155,33 @@ test or run that covers it. R1 to R12 were found before design work, and R13 to 
      - Shadow, active set, control and commit registers and the mean, covariance and L gates are
        outside the group's datapath gate.
      - ``case=config``
+   * - R19
+     - moderate
+     - Channel 3 was narrowed on an undercount. Its busiest cross-section on layout 14 carried 251
+       wires on Metal3 and Metal5, not 238. At 74.0 um that is 71% of its 352 tracks, and layout 15
+       puts 265 wires (75%) there, above the 70% that the routing-tracks budget counts as usable.
+     - Counted again along each whole channel (``scripts/route_usage.py --channels``). Channel 3 at
+       81.56 um as well makes the box 1.210:1, and the narrower western half then overflowed in the
+       veto groups' logic on every seed (4 to 19 tracks). Channel 3 stays at 74.0 um.
+     - layout 15 detailed route (no marker), global route before the tree on seeds 1 to 5
+   * - R20
+     - minor
+     - The routing-tracks table had no row for a 74.0 um channel, and its text gave every channel as
+       80 um.
+     - Row added (219 wires planned on 246 usable tracks, 89%) and the text corrected.
+     - specification, Routing tracks
+   * - R21
+     - minor
+     - The floorplan check held only the block's middle east of the notch's corner, so a block from
+       x 800 um, 819 um into the western half, would pass.
+     - The block may reach at most 80 um west of the corner. The check fails on a die whose corner
+       moved 100 um east (140.32 um).
+     - ``make floorplan-check``
+   * - R22
+     - minor
+     - The router's last overflow line of the committed seed reads 2 tracks on 2 gcell edges, while
+       its final congestion report and the map show none, so the acceptance figure depends on which
+       one is read.
+     - Acceptance reads the final congestion report and the map, which the floorplan check reads, on
+       the committed seed, with seeds 2 to 5 reported.
+     - ``make floorplan-check``, ``make grt SEED=N``

@@ -250,14 +250,16 @@ For a shot in which the group is enabled, with shift s and update shift u from `
    * - overflow
      - 1 when the exact sum of squares is 2\ :sup:`32` or more, which is when the accumulator carries out
    * - veto
-     - 1 when a source is missing or score > ``THRESHOLD``
+     - 1 when a source is missing or score > ``THRESHOLD``. In revision B0 also 1 when overflow is 1
 
 Apart from rounding and saturation, the score is the squared length of L\ :sup:`T` d divided by
 2\ :sup:`2s`, which is the squared Mahalanobis distance d\ :sup:`T` P d for the precision matrix that L
 factors. As an example, P = [[1, 1], [1, 2]] on x0 and x1 has
 L(0,0) = 1, L(1,0) = 1 and L(1,1) = 1. With s = 0, d = (0, 1) gives y = (1, 1) and score 2, and
 d = (1, 0) gives y = (1, 0) and score 1. The overflow bit is held for the shot and sets the group's
-bit of ``STATUS.OVERFLOW`` when both sources are present, whether the group is frozen or not. In revision A0 it does not change the veto.
+bit of ``STATUS.OVERFLOW`` when both sources are present, whether the group is frozen or not. In
+revision A0 it does not change the veto. In revision B0 it vetoes the shot in its own group, so a sum
+of squares that wraps to a small score cannot pass, and the other groups' bits do not change.
 
 After the score, and only when both sources are present and the group's freeze is off, the statistics
 take the shot:
@@ -330,7 +332,8 @@ Global registers:
      - R, W1C
      - 0
      - ``[0]`` bank sweep ended (read only), ``[1]`` a shot has been announced since reset (read only),
-       ``[15:8]`` OVERFLOW, bit g sticky per group, ``[16]`` reserved, reads 0 in revision A0
+       ``[15:8]`` OVERFLOW, bit g sticky per group, ``[16]`` LATE, sticky late-record flag in revision
+       B0, reads 0 in revision A0
    * - 0x0010
      - ``SHOTS_CLOSED``
      - R
@@ -369,6 +372,13 @@ Global registers:
 
 Counters saturate at 0xFFFF. A write of 1 to a W1C bit clears it. A sticky bit that is set by the
 hardware in the same cycle as it is cleared stays set.
+
+In revision B0, ``STATUS.LATE`` is set by every record that is dropped as late, which is every record
+that ``LATE_RECORDS`` counts, also once that counter has saturated. The flag is set no later than the
+counter counts the record, so a ``STATUS`` read that follows a read showing the record counted finds
+the flag set, unless a clear came in between. The flag stays set through later traffic and through
+``rx_rst_n``, and is cleared by a write of 1 to ``STATUS[16]`` or by ``rst_n``. In revision A0 the bit
+is never set.
 
 Group registers, at 0x1000 + 0x100 g for group g (g below ``NUM_GROUPS``):
 

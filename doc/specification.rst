@@ -431,15 +431,34 @@ edges of the core. It has two columns of eight strips with an 80 um gap between 
 are placed only R0 or MX, so that the horizontal Metal5 straps of the grid cross their upright Metal4
 supply pins and the Metal5 over them runs east and west with the data. They are mirrored in pairs. The
 lower strip of a pair is MX with its pins on top, the upper one is R0 with its pins below, and both face
-a shared channel of 80 um (81.56 um once the strips sit on rows). Each of the four channels runs across
-both columns, holds the four bank controllers of its row and opens westward. The global router works on
-gcells of 7.2 um, and every pin edge keeps at least 1 um from the gcell boundary on its channel side.
-Otherwise the router counts the pins in a gcell that the strip nearly fills, and their wires overflow
-it (runs, layout 5). So pair 3 sits 1.38 um above its rows and the upper strips of pair 1 sit 0.38 um
-below theirs, which narrows channel 1 to 81.18 um. Raised instead, those strips came within 1 um of
-pair 2, and the P-well between the two N-wells broke rule NW.b1 (runs, layout 6). The block is 1,649.92 x 1,284.40 um and stays at
-least 40 um below the notch's south edge, where the veto pins and their buffers sit. Each strip has a
-placement halo of 4 um.
+a shared channel. Each of the four channels runs across both columns, holds the four bank controllers
+of its row and opens westward.
+
+Each channel is sized for its own traffic. On layout 14, where every channel was 81.56 um, the busiest
+cross-section of channels 0 to 3 (a line across the channel, at the first rows inside the west mouth
+or the gap) carried 216, 278, 258 and 251 wires on Metal3 and Metal5 (``scripts/route_usage.py
+--channels`` on its routed DEF). Channels 1 and 2 keep 80 um (81.56 um once the strips sit on rows)
+and channels 0 and 3 get 72 um (74.0 um). On layout 15 the busiest cross-sections carry 235, 272, 288
+and 265 wires, 67%, 70%, 74% and 75% of the tracks that Metal3 and Metal5 give, and the detailed route
+leaves no marker. Two other sets were tried at global route before the tree on five placer seeds
+(runs/floorplan-capacity.rst, Outline at the goal). With all four channels at 77.78 um, east channel
+2's first rows overflowed on four seeds. With channel 3 at 81.56 um as well the box becomes 1.210:1,
+and the narrower western half overflowed in the veto groups' logic on every seed.
+
+The global router works on gcells of 7.2 um, and every pin edge keeps at least 1 um from the gcell
+boundary on its channel side. Otherwise the router counts the pins in a gcell that the strip nearly
+fills, and their wires overflow it (runs, layout 5). The floorplan script moves a strip that comes
+closer up, or down for an upper strip, by the least amount that clears the boundary. Raised instead, an
+upper strip came within 1 um of the next pair, and the P-well between the two N-wells broke rule NW.b1
+(runs, layout 6). The block is 1,648.96 x 1,269.64 um and stays at least 40 um below the notch's south
+edge, where the veto pins and their buffers sit. It only has to lie below the notch, so its west 40.32 um
+reach past the notch's inner corner into the western half, where the floorplan check allows up to
+80 um, the width of the column gap. Each strip has a placement halo of 4 um.
+
+The database covers the notch with an obstruction on every layer whose edges lie on the notch's edges,
+and the router counts each pin that touches one as a short. The floorplan script therefore redraws
+those obstructions on Metal1 to Metal5 one minimum spacing back from the notch's edges, where no wire
+fits (runs, layout 15).
 
 The western half holds the logic in the order of the data flow. The four ingress units, their FIFOs,
 the configuration port and the readback FIFO stand along the west edge beside their pins. The write
@@ -661,12 +680,18 @@ full length of the channel.
      - Usable
      - Demand
      - Use
-   * - Channel, west or east segment
+   * - Channel 1 or 2, west or east segment
      - 81.56 / 0.42 = 194 on Metal3 and Metal5
      - 388
      - 272
      - 122 + 77 + 20 = 219
      - 81%
+   * - Channel 0 or 3, west or east segment
+     - 74.0 / 0.42 = 176 on Metal3 and Metal5
+     - 352
+     - 246
+     - 122 + 77 + 20 = 219
+     - 89%
    * - Column gap, across
      - 80 / 0.48 = 166 on Metal2 and Metal4
      - 332
@@ -688,9 +713,13 @@ full length of the channel.
 
 The last row shows why the east pair's traffic must climb in the gap. Each strip borders exactly one
 channel, so no strip carries the traffic of two. The plan had 70 um channels, which left only 6% to spare. The
-global route of the first three-group layouts overflowed at every channel mouth, so the channels are
-now 80 um, and the first 200 um inside each channel and the 50 um west of each mouth hold no cells
-but the mouths' tie cells (runs, layout 3). The floorplan is accepted only when global route shows no
+global route of the first three-group layouts overflowed at every channel mouth, so the channels became
+80 um, and the first 200 um inside each channel and the 50 um west of each mouth hold no cells but the
+mouths' tie cells (runs, layout 3). The outline goal then took two rows from channels 0 and 3, which
+carry the least (Floorplan). The detailed route uses more than the planned demand, since the bank
+controllers' local wires and the tie wires run along the channel too: on layout 15 the busiest
+cross-sections fill 67% to 75% of the Metal3 and Metal5 tracks, above the 70% counted as usable in
+channels 1 to 3, and route without a marker. The floorplan is accepted only when global route shows no
 overflow. The plan's fallback, interleaved rows of strips with the logic between them, was not needed.
 
 The table leaves out the pins of the first 18 data bits of each strip, which stand in the cleared
@@ -710,18 +739,19 @@ above the block is closed to wires along it east of the veto rows, since the glo
 takes channel 3's east read bus along it into the notch's inner corner. The global route's model keeps
 50% of Metal2 and 60% of Metal3 over the logic rows, near what the detailed route used there, 60% and
 70% in the source select band, 80% of both in the channels' rows and 90% of every layer elsewhere.
-With these, the global route before the tree of layout 14 leaves no gcell over capacity, on placer
-seeds 1 to 5, and the floorplan is accepted.
+With these, the global route before the tree of layout 15 leaves no gcell over capacity on the
+committed placer seed, and 0, 3, 0 and 1 tracks on seeds 2 to 5, and the floorplan is accepted.
 
 Outline
 ^^^^^^^
 
 The requirements' 3.4 mm2 of instances cannot hold about 25,000 scan flops of 63.5 um2 beside 1.49 mm2
-of SRAM, so we plan from about 3.9 mm2. Two rules must both hold. The L-shaped core is filled to 62%,
-and half the box height is at least the macro block's height plus the 40 um clearance and the core
-margin. Half the box width must also hold the block's width and the margin, so that the block stays
-east of the notch's inner corner. The floorplan script sizes the box from the measured instance area by
-these rules and makes the box taller and narrower at the same area where the block needs it.
+of SRAM, so we plan from about 3.9 mm2. Two rules must both hold. The L-shaped core is filled to 62% at
+RTL freeze, and half the box height is at least the macro block's height plus the 40 um clearance and
+the core margin. The block may reach west past the notch's inner corner, so the width sets no rule. The
+floorplan script sizes the box from the measured instance area at 1.3:1, makes it taller where the block
+needs it, snaps the height up to two rows so that the notch lies on a row edge, and then takes the width
+that gives the core its area, snapped to two sites.
 
 .. list-table::
    :header-rows: 1
@@ -730,37 +760,36 @@ these rules and makes the box taller and narrower at the same area where the blo
    * - Figure
      - Planned
      - Measured
-   * - Instance area
+   * - Instance area at freeze, flops at their scan twins' size
      - 3.9 mm2
-     - 3.56 mm2 synthesized, about 3.90 mm2 with scan flops
+     - 3,905,595 um2
    * - L-shaped core at 62%
-     - 6.29 mm2
-     - not yet measured
+     - 6.30 mm2
+     - 6,299,644 um2
    * - Box from the area alone at 1.3:1
      - 3.34 x 2.57 mm
      -
    * - Core margin, on sites and rows
      - 10.08 um and 11.34 um
      -
-   * - Half height needed, 1,237.66 + 40 + 11.34
-     - 1,289.0 um
-     -
-   * - Half width needed, 1,649.92 + 10.08
-     - 1,660.0 um
-     -
+   * - Half height needed, 1,267.90 + 40 + 11.34
+     - 1,319.24 um
+     - 1,323.00 um
    * - Box
-     - 3,320.64 x 2,585.52 um (1.28:1)
-     - not yet measured
-   * - L-shaped core and its utilization
-     - 6.31 mm2, 61.8%
-     - not yet measured
+     - 3,238.08 x 2,646.00 um (1.224:1)
+     - 8,567,960 um2
+   * - Utilization at freeze
+     - 62%
+     - 62.00%
 
-At 3.9 mm2 the macro block, not the utilization, sets the box. Above about 3.94 mm2 the utilization sets
-it. Synthesis at three groups (``make synth cells`` at commit b3957ee) gives 3.56 mm2 of instances,
-2.07 mm2 of standard cells and 1.49 mm2 of SRAM. The flow replaces every flop with its scan twin after
-the floorplan, which adds 14.5 um2 to each ``sg13g2_dfrbpq_1``, so the 23,855 flops bring the instance
-area to about 3.90 mm2. That is the planned area, and the macro block sets the box. The box and the core
-are measured by the floorplan script, and the outline is fixed from them at RTL freeze.
+The sign-off limits hold the die to at most 8,570,000 um2. With all four channels at 81.56 um the block
+needs a half height of 1,334.36 um, and the box at that height is 1.196:1, outside 1.2 to 1.35. Synthesis
+at three groups (``make synth cells`` at commit b3957ee) gives 3.56 mm2 of instances, 2.07 mm2 of
+standard cells and 1.49 mm2 of SRAM. The flow replaces every flop with its scan twin after the floorplan,
+which adds 14.5 um2 to each ``sg13g2_dfrbpq_1``, so the 23,855 flops bring the instance area to 3.91 mm2.
+The floorplan check holds this figure against the core at 62%, within 0.2 points for the snapping, and
+reports the placed cells' utilization beside it. Spares, clock trees, repeaters and repairs raise the
+placed figure by a few points.
 
 Core clock budget
 ^^^^^^^^^^^^^^^^^
@@ -825,8 +854,17 @@ behind a covariance, mean or L gate, so that the tree gives each of them a leaf 
 of 8. They are stitched into the chains. The spare-cell map records each spare's place, clock leaf and
 chain.
 
-Revision A0 tapes out without the two changes of revision B0. Each change uses at most 30 spare gates,
-and no cell is added, moved or resized.
+Revision A0 tapes out without the two changes of revision B0, and B0 makes them in metal only. Each
+change uses at most 30 spare gates, and no cell is added, moved or resized.
+
+In B0 a group whose score accumulator overflows during a shot vetoes that shot (change 1). Only that
+group's veto bit is set, and the other groups score the shot as before, so a sum of squares that wraps
+to a small score can no longer pass. Change 2 adds a sticky late-record flag at ``STATUS[16]``. Every
+record that is dropped as late sets it, which covers a record for a shot that has already closed. It
+stays set until the host writes 1 to ``STATUS[16]``, and a late record in the cycle of that write
+leaves it set. Its reset value is 0. ``rst_n`` clears it, and ``rx_rst_n`` alone does not, because
+the flag is a ``clk`` register. In A0 an overflow is only reported in ``STATUS.OVERFLOW`` and does not
+change the veto, and ``STATUS[16]`` always reads 0.
 
 .. list-table::
    :header-rows: 1
@@ -864,7 +902,12 @@ change 2 joins only nets that meet there. Synthesis keeps the four register name
 ``verdict_veto_q``, ``record_late_q`` and ``late_flag_q``.
 
 The respin is a script on the A0 database, with the RTL change as a patch that make applies to a copy.
-It has its own sign-off configuration with the same limits and a table of the frozen design. The Active,
-poly, implant and contact layers stay exactly as in A0, which an empty XOR of those layers against A0
-shows. The B0 netlist is proved equivalent to the changed RTL and signed off again against the same
-targets.
+``make b0-source`` copies the RTL, the testbench, the model and the test cases into ``build/b0/src`` and
+applies every patch in ``eco/b0`` there in name order, ``eco/b0/rtl.patch`` among them. ``make b0-synth``
+synthesizes the patched RTL as the reference netlist of the B0 checks, and ``make b0-bench`` runs the
+testbench on it in both simulators. The RTL patch writes each change as the logic that its spare gate
+makes, an OR into the D input of ``verdict_veto_q`` or ``late_flag_q``, so that the B0 netlist can be
+proved equal to it. The respin has its own sign-off configuration (``signoff/monohull_b0.toml``) with
+the same limits and a table of the frozen design. The Active, poly, implant and contact layers stay
+exactly as in A0, which an empty XOR of those layers against A0 shows. The B0 netlist is proved
+equivalent to the changed RTL and signed off again against the same targets.
