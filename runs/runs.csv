@@ -18,3 +18,10 @@ layout-12,2026-12-24,a9bc51a,whole sign-off,3,117656,0.168,,0,0.077,10,0,2659517
 layout-13,2026-12-24,c3a8a78,whole sign-off,3,117656,0.197,,0,0.103,5,0,2661153,SIGNOFF PASS; capacity regions no longer inverted at their edges and cuts set from the detailed route's use; SRAM lead in the pre-tree global route; GR overflow in gcells before the tree (listed)
 layout-14-first,2026-12-25,ae34ce8,whole sign-off,3,117656,-0.003,,-0.003,0.098,0,0,2669900,SIGNOFF FAIL on one setup item at slow (slack); repeaters for the east banks' read bus in the gap; GR before the tree without overflow
 layout-14,2026-12-25,465a50e,whole sign-off,3,117656,0.069,,0,0.076,0,0,2679800,SIGNOFF PASS; east banks' read bus over the west strips through repeaters in the gap and tie rows in the mouths; routed ECO holds slews to 1.0 ns and repairs hold; GR before the tree without overflow
+outline-channels-70,2026-12-25,fb2e321,global route,3,117672,,,,,82,,,outline at the goal with four 70.22 um channels; seeds 1 to 5 over by 82 48 32 16 16 tracks; not kept
+outline-channels-78,2026-12-25,fb2e321,global route,3,117672,,,,,1,,,four 77.78 um channels; seeds 1 to 5 over by 1 8 7 0 7 tracks at east channel 2's first rows; not kept
+outline-channels-74-82-82-74,2026-12-25,fb2e321,global route,3,117672,,,,,0,,,channels by their traffic; seeds 1 to 5 over by 0 2 0 0 2 tracks; kept
+outline-channels-74-82-82-82,2026-12-25,c7380c7,global route,3,117672,,,,,4,,,channel 3 widened after review R19; box 1.210:1; seeds 1 to 5 over by 4 11 15 19 14 tracks in the veto groups' logic; not kept
+layout-15-first,2026-12-25,c7380c7,whole sign-off,3,117656,0.023,,0,0.068,0,0,2717750,SIGNOFF PASS at the outline goal (8567960 um2); no router markers; worst setup the shot controller's query compare
+layout-15,2026-12-25,f92720b,whole sign-off,3,117656,0.041,,0,0.068,0,0,2717750,SIGNOFF PASS from a fresh clone; setup touch-up aims 0.1 ns past zero; seeds 2 to 5 over by 0 3 0 1 tracks
+layout-15-b0,2026-12-25,20b0015,whole sign-off,3,117455,0.041,,0,0.068,,0,2717740,SIGNOFF PASS for B0 on layout 15's database; 3 spare gates for change 1 and 1 for change 2; no cell added moved or resized; empty base-layer XOR; proved equal to the patched RTL
