@@ -146,6 +146,13 @@ wires, and keep at least 0.19 ns. Sign-off judges them in B0's run.
      - 0.182
      - 0.180
 
+Release runs
+------------
+
+``signoff run signoff/monohull.toml --release -j 8`` and the same for ``monohull_b0.toml`` ran in the
+project's own folder on the same layout, whose ``final.def`` equals the clean build's. A0 passed 30
+checks and B0 31, the lock and record checks among them, with the figures of the runs above.
+
 Not run or open
 ---------------
 

@@ -25,3 +25,5 @@ outline-channels-74-82-82-82,2026-12-25,c7380c7,global route,3,117672,,,,,4,,,ch
 layout-15-first,2026-12-25,c7380c7,whole sign-off,3,117656,0.023,,0,0.068,0,0,2717750,SIGNOFF PASS at the outline goal (8567960 um2); no router markers; worst setup the shot controller's query compare
 layout-15,2026-12-25,f92720b,whole sign-off,3,117656,0.041,,0,0.068,0,0,2717750,SIGNOFF PASS from a fresh clone; setup touch-up aims 0.1 ns past zero; seeds 2 to 5 over by 0 3 0 1 tracks
 layout-15-b0,2026-12-25,20b0015,whole sign-off,3,117455,0.041,,0,0.068,,0,2717740,SIGNOFF PASS for B0 on layout 15's database; 3 spare gates for change 1 and 1 for change 2; no cell added moved or resized; empty base-layer XOR; proved equal to the patched RTL
+release-1.0-a0,2026-12-25,20b0015,whole sign-off with release bars,3,117656,0.041,,0,0.068,0,0,2717750,SIGNOFF PASS with 30 checks (lock and record included) on the layout of the clean build
+release-1.0-b0,2026-12-25,20b0015,whole sign-off with release bars,3,117455,0.041,,0,0.068,,0,2717740,SIGNOFF PASS with 31 checks (lock frozen goals and record included)
