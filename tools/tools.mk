@@ -27,10 +27,11 @@ reference = mkdir -p $(2) && $(SYNTHESIS) ref --top $(1) $(addprefix --lib ,$(SY
   || { tail -n 30 $(2)/reference.log; exit 1; }
 
 # $(call prove,TOP,ROOT,JOB,REFERENCE,NETLIST,STAGES[,CONSTANTS[,BUDGET]]): proves NETLIST equal to REFERENCE.
-# The checker refuses links and inputs in its own folder, so it runs in ROOT, the real build folder, with every path
-# below it. Both clocks are listed. With two clocks the rule against pulses on clocks and resets is off, which leaves
-# those to the crossings check. CONSTANTS holds inputs at a value for the whole proof (scan_en=0), and BUDGET is
-# the wall time in seconds, an hour unless given. Only exit 0 passes; a proof left open exits 2 and fails.
+# The checker refuses links and inputs in its own folder, so it runs in ROOT, entered with cd -P so that a linked
+# build folder gives way to the real one, with every path below it. Both clocks are listed. With two clocks the rule
+# against pulses on clocks and resets is off, which leaves those to the crossings check. CONSTANTS holds inputs at
+# a value for the whole proof (scan_en=0), and BUDGET is the wall time in seconds, an hour unless given. Only exit 0
+# passes; a proof left open exits 2 and fails.
 prove = printf '%s\n' \
   "input_paths:" \
   "  - ['$(4)', '$(4).boxes']" \
@@ -49,7 +50,7 @@ prove = printf '%s\n' \
   "budget_wall_s: $(or $(8),3600)" \
   "report_json: $(dir $(3))equivalence.json" \
   > $(2)/$(3) \
-  && cd $(2) && $(EQUIVALENCE) --config $(3) > $(dir $(3))equivalence.log 2>&1 \
+  && cd -P $(2) && $(EQUIVALENCE) --config $(3) > $(dir $(3))equivalence.log 2>&1 \
   || { tail -n 30 $(2)/$(dir $(3))equivalence.log; exit 1; }
 
 # Layout stages
