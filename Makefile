@@ -74,7 +74,8 @@ $(CELL_TABLE): $(SYNTH_DIR)/cells.sha
 	  --netlist $(SYNTH_NETLIST) -o $@
 
 # Equivalence of the synthesized netlist with the RTL
-BUILD_ROOT := $(realpath build)
+# The checkout's own path, since build/ may not exist yet when make reads this file
+BUILD_ROOT := $(CURDIR)/build
 EQUIV_DIR := build/equiv
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EQUIV_RESULT := $(EQUIV_DIR)/equivalence.json
@@ -297,6 +298,10 @@ $(LAYOUT_DIR)/capacity_probe.txt: $(LAYOUT_DIR)/capacity_probe.map scripts/capac
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+.PHONY: show-build-root
+show-build-root:
+	@echo '$(BUILD_ROOT)'
 
 # Four-state reset check of the synthesized netlist
 .PHONY: reset-x

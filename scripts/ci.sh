@@ -5,22 +5,29 @@ cd "$(dirname "$0")/.."
 
 passed=0
 failed=0
-mkdir -p build/ci
+
+# Logs stay outside build/ until the end, so that the first steps see a checkout without one
+fresh=$([ -e build ] && echo no || echo yes)
+logs=$(mktemp -d)
 
 step() {
   local name=$1
   shift
-  local log=build/ci/$name.log
+  local log=$logs/$name.log
   local start=$SECONDS
   if "$@" > "$log" 2>&1; then
     passed=$((passed + 1))
     printf 'PASS  %-18s %5d s\n' "$name" $((SECONDS - start))
   else
     failed=$((failed + 1))
-    printf 'FAIL  %-18s %5d s  (%s)\n' "$name" $((SECONDS - start)) "$log"
+    printf 'FAIL  %-18s %5d s  (build/ci/%s.log)\n' "$name" $((SECONDS - start)) "$name"
     tail -n 25 "$log" | sed 's/^/      /'
   fi
 }
+
+# Checkout
+step fresh-checkout test "$fresh" = yes
+step build-root bash -c '[ "$(make -s --no-print-directory show-build-root)" = "$PWD/build" ]'
 
 # Function
 step model python3 -m pytest -q tests/test_model.py scripts/test_spare_check.py
@@ -54,5 +61,8 @@ step b0-eco make eco-b0
 step b0-xor make xor-b0
 step b0-equivalence make equiv-b0
 
-echo "ci: $passed passed, $failed failed"
+mkdir -p build/ci
+cp "$logs"/*.log build/ci/
+rm -rf "$logs"
+echo "ci: $passed passed, $failed failed (logs in build/ci)"
 [ "$failed" -eq 0 ]
