@@ -103,8 +103,10 @@ LAYOUT_SDC ?= $(FUNC_SDC)
 OPENROAD ?= openroad
 # SEED=N places with placer seed N (1 when unset); give such a run a LAYOUT_DIR of its own.
 SEED ?=
+# OUTLINE=WIDTH,HEIGHT keeps a die of that size in um instead of sizing it from the netlist.
+OUTLINE ?=
 LAYOUT_ENV = FLOW_RESULTS=$(LAYOUT_DIR) FLOW_THREADS=$(THREADS) FLOW_NETLIST=$(LAYOUT_NETLIST) \
-  FLOW_SDC=$(firstword $(LAYOUT_SDC))$(if $(SEED), FLOW_SEED=$(SEED))
+  FLOW_SDC=$(firstword $(LAYOUT_SDC))$(if $(SEED), FLOW_SEED=$(SEED))$(if $(OUTLINE), FLOW_OUTLINE=$(OUTLINE))
 
 # $(call layout_stage,STAGE,SCRIPT,INPUTS)
 define layout_stage
@@ -263,11 +265,11 @@ FLOORPLAN_CHECK_INPUTS := scripts/floorplan_check.tcl $(wildcard flow/*.tcl) sig
   $(LAYOUT_DIR)/7_grt.guide $(LAYOUT_DIR)/7_grt_congestion.map
 
 $(LAYOUT_DIR)/floorplan_check.sha: FORCE $(LAYOUT_DIR)/7_grt.odb
-	$(call stamp,$(FLOORPLAN_CHECK_INPUTS),)
+	$(call stamp,$(FLOORPLAN_CHECK_INPUTS),$(OUTLINE))
 
 $(LAYOUT_DIR)/floorplan_check.txt: $(LAYOUT_DIR)/floorplan_check.sha
 	CHECK_DEF=$(LAYOUT_DIR)/6_stitch.def CHECK_NETLIST=$(LAYOUT_NETLIST) CHECK_GUIDE=$(LAYOUT_DIR)/7_grt.guide \
-	  CHECK_MAP=$(LAYOUT_DIR)/7_grt_congestion.map CHECK_FLOW=flow CHECK_PENDING=signoff/pending \
+	  CHECK_MAP=$(LAYOUT_DIR)/7_grt_congestion.map CHECK_FLOW=flow CHECK_PENDING=signoff/pending$(if $(OUTLINE), CHECK_OUTLINE=$(OUTLINE)) \
 	  $(OPENROAD) -no_init -exit scripts/floorplan_check.tcl > $@.log 2>&1 \
 	  || { grep -E "^(PASS|OPEN|FAIL)|^floorplan check" $@.log; exit 1; }
 	grep -E "^(PASS|OPEN|FAIL)|^floorplan check" $@.log > $@

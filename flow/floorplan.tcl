@@ -97,6 +97,22 @@ if {$height < $height_min} {
 set height [snap_up $height [expr {2 * $row_height}]]
 set width [expr {($core_l_area + 2 * $margin_x * ($height - 2 * $margin_y)) / (0.75 * $height - 2 * $margin_y)}]
 set width [expr {round($width / (2 * $site_width)) * 2 * $site_width}]
+
+# Kept outline
+# FLOW_OUTLINE gives the die's width and height in um (WIDTH,HEIGHT) for a revision that must keep the
+# footprint of the one before it. The notch, macros and pins follow from the die alone, so they come out
+# as before, and only the utilization follows the netlist.
+if {[info exists ::env(FLOW_OUTLINE)] && $::env(FLOW_OUTLINE) ne ""} {
+  lassign [split $::env(FLOW_OUTLINE) ,] width height
+  if {abs($height - [snap_up $height [expr {2 * $row_height}]]) > 1e-6
+      || abs($width - round($width / (2 * $site_width)) * 2 * $site_width) > 1e-6} {
+    error "FLOW_OUTLINE $::env(FLOW_OUTLINE) is not on two rows in height and two sites in width"
+  }
+  if {$height < $height_min} {
+    error [format "FLOW_OUTLINE height %.2f um is below the %.2f um that the macro block needs" $height $height_min]
+  }
+  puts [format "floorplan: outline kept at %.2f x %.2f um" $width $height]
+}
 set notch_x [expr {$width / 2}]
 set notch_y [expr {$height / 2}]
 

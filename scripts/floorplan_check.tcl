@@ -174,10 +174,21 @@ if {[catch {
   lassign [frozen_size monohull] frozen_area frozen_count
   set utilization [expr {100 * $frozen_area / $core_l_area}]
   set placed_utilization [expr {100 * ($cell_area + $macro_area) / $core_l_area}]
-  verdict utilization [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
-    [format "%.2f%% of the L-shaped core at RTL freeze (%d instances, %.0f um2, flops at their scan twins' size, of %.0f um2 of core), %.1f%% to %.1f%% wanted" \
-      $utilization $frozen_count $frozen_area $core_l_area [expr {$target_utilization - $utilization_tolerance}] \
-      [expr {$target_utilization + $utilization_tolerance}]]
+  # A kept outline (CHECK_OUTLINE, as WIDTH,HEIGHT in um) is held to its size instead, and the
+  # utilization at freeze then only has to stay under the ceiling.
+  if {[info exists ::env(CHECK_OUTLINE)] && $::env(CHECK_OUTLINE) ne ""} {
+    lassign [split $::env(CHECK_OUTLINE) ,] kept_width kept_height
+    verdict kept_outline [expr {abs($width - $kept_width) < 1e-6 && abs($height - $kept_height) < 1e-6}] \
+      [format "die %.2f x %.2f um, %.2f x %.2f um kept" $width $height $kept_width $kept_height]
+    verdict utilization [expr {$utilization <= $utilization_ceiling}] \
+      [format "%.2f%% of the kept L-shaped core at RTL freeze (%d instances, %.0f um2, flops at their scan twins' size, of %.0f um2 of core), at most %.0f%%" \
+        $utilization $frozen_count $frozen_area $core_l_area $utilization_ceiling]
+  } else {
+    verdict utilization [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
+      [format "%.2f%% of the L-shaped core at RTL freeze (%d instances, %.0f um2, flops at their scan twins' size, of %.0f um2 of core), %.1f%% to %.1f%% wanted" \
+        $utilization $frozen_count $frozen_area $core_l_area [expr {$target_utilization - $utilization_tolerance}] \
+        [expr {$target_utilization + $utilization_tolerance}]]
+  }
   verdict placed_utilization [expr {$placed_utilization <= $utilization_ceiling}] \
     [format "%.2f%% placed (%.0f um2 of cells, %.0f um2 of macros), at most %.0f%%" \
       $placed_utilization $cell_area $macro_area $utilization_ceiling]
