@@ -2,8 +2,9 @@ Monohull-SVC design review
 ==========================
 
 Faults found in the plan of Monohull-SVC, each shown by a failing case, with the fix we adopted and the
-test or run that covers it. R1 to R12 were found before design work, R13 to R18 later, and R19 to R22 in a review of the floorplan
-at the outline goal (layout 15), whose channel widths and block place changed.
+test or run that covers it. R1 to R12 were found before design work, R13 to R18 later, R19 to R22 in a review of the floorplan
+at the outline goal (layout 15), whose channel widths and block place changed, and R23 to R29 in a review of the C0
+clock-gating plan.
 
 .. list-table::
    :header-rows: 1
@@ -185,3 +186,79 @@ at the outline goal (layout 15), whose channel widths and block place changed.
      - Acceptance reads the final congestion report and the map, which the floorplan check reads, on
        the committed seed, with seeds 2 to 5 reported.
      - ``make floorplan-check``, ``make grt SEED=N``
+   * - R23
+     - moderate
+     - The clock report takes each bank's SRAM lead from the mean arrival of all 153 of the bank's
+       registers. In C0, 77 of them (the command copies, ``tag_q`` and ``capture_q``) sit on gated
+       branches, which the tree builder balances against the free tree only coarsely. If the gated
+       branches of a bank arrive 0.12 ns after its pin registers at fast, a lead of 0.475 ns to the pin
+       registers, under the bound of 0.479 ns, reads as 0.536 ns (the least of layout 15) and passes.
+     - The lower bound is checked on the lead to the pin registers alone and the upper bound (DOUT hold)
+       on the lead to the capture registers alone, bank by bank at both corners. The report also prints
+       the offset between each bank's gated and free branches.
+     - Clock report on C0's layout at slow and fast, hold report after the tree with every SRAM pin and
+       capture register
+   * - R24
+     - moderate
+     - Each ``u_command_gate`` holds exactly 10 flops, and the tree builder can leave a clock net of ten
+       registers or fewer without a tree. The ``sg13g2_slgcp_1`` then drives 10 clock pins directly in
+       all 16 banks, over the fanout limit of 8 that binds clocks too, and the sign-off clock check finds
+       16 nets without a built tree.
+     - ``tag_q`` joins ``u_command_gate`` (13 flops). It changes only at the end of close cycle 1, the
+       cycle in which the shot controller's ``command_enable_q`` has just fallen, so ``command_changed``
+       is high. The capture gate keeps ``capture_q`` alone with ``read_pending_q || !sweep_done``. Groups
+       of ten flops or fewer stay on the free tree, and the tree step buffers any gated net left without
+       a leaf buffer.
+     - Sign-off clock and electrical checks on C0's layout, C0-against-B0 equivalence of
+       ``bank_controller`` with the shot controller, ``case=workload``
+   * - R25
+     - moderate
+     - An induction over matched registers fails on states that reset never reaches. With
+       ``queue_valid_q[5]`` at 0, ``tim_changed_q`` at 0, ``queue_q[5]`` at 1 and ``tim_pulse_id_q`` at 2,
+       B0 loads 2 into ``queue_q[5]`` while C0 keeps 1. Every gate whose reason is not its own load
+       condition fails in the same way. The DOUT fact cannot be proved on a unit either, because the SRAM
+       is a macro compared at its pins.
+     - The proof starts from reset and covers each unit and each pair that shares a reason (shot
+       controller and bank, bank and source select, configuration port with status registers and a
+       group). It is given lemmas that are proved by induction themselves, for example
+       ``!queue_valid_q[i] && !tim_changed_q`` implies ``queue_q[i] == tim_pulse_id_q``,
+       ``!command_changed_q`` implies equal command copies, and ``!test_present`` implies
+       ``lane_address_q == test_pulse_id_q[7:0]``. DOUT holding between reads is an assumption on the
+       SRAM pins, taken from the datasheet's operation table.
+     - C0-against-B0 equivalence of every unit and pair, with every lemma proved
+   * - R26
+     - moderate
+     - Without the ``|lane_write_q`` term of ``u_lane_gate`` the lane keeps its last record while the
+       test stage is empty. A record of shot P accepted in close cycle -2, with the stage empty in close
+       cycles -1 and 0, is still on the lane in close cycle 1, so the clearing write puts it back at
+       P[7:0]. Shot P + 2048 has the same address and tag and, lacking its own record from that source,
+       scores P's features. No bench run reaches such a shot, so a mutant that drops the term survives.
+     - The planned enable is right. The bench gets a test of this case.
+     - ``test=lane_clear`` in C0's bench patch (the last record that passes for P, then a jump to
+       P + 2048 without it), mutants on C0
+   * - R27
+     - minor
+     - The crossing bounds take their sources from ``u_rec_fifo*/mem_q*`` and ``u_rbk_fifo/mem_q*``, and
+       the crossing entries name ``u_rec_fifo*.mem_q``. If the storage words become registers of their
+       own inside ``g_word[i]``, the bounds match only the pointers, and the paths from 4,704 storage
+       flops are timed as synchronous between ``clk`` and ``rx_clk`` and fail.
+     - The words keep the register name ``mem_q``, with the array declared in the FIFO and each word
+       loaded in its own block under its gate.
+     - Early sign-off run on C0's synthesized netlist (constraints and crossings)
+   * - R28
+     - minor
+     - The plan keeps the testbench as it is, but B0's bench already has the 12 runs that sign-off
+       allows, so a test that C0 needs (R26) cannot be a run of its own.
+     - C0 has a bench patch that adds its tests to existing runs, as B0 did with the late race and the
+       minimum resets, and keeps all runs within 40 seconds together.
+     - ``make c0-bench``, bench and design checks of sign-off on C0
+   * - R29
+     - minor
+     - The power estimate shares each free-tree buffer among the clock pins below it. The 254 spare
+       flops stand on a grid of at most 150 um over every row, also where hardly any other free flop
+       remains (7 in the source select band, none among the storage words), so many free leaves carry one
+       or two spares and still take a whole leaf buffer and its feed. At A0's 8.7 uW a buffer, some 200
+       such leaves take about 2 mW that the estimate leaves out.
+     - The estimate counts a leaf for every spare cluster without a free neighbour, and C0's measured
+       power by unit is compared with the estimate row by row.
+     - Power table by unit and cell kind from sign-off's power run on C0's layout

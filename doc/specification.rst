@@ -911,3 +911,390 @@ proved equal to it. The respin has its own sign-off configuration (``signoff/mon
 the same limits and a table of the frozen design. The Active, poly, implant and contact layers stay
 exactly as in A0, which an empty XOR of those layers against A0 shows. The B0 netlist is proved
 equivalent to the changed RTL and signed off again against the same targets.
+
+Revision C0 clock gating
+------------------------
+
+C0 is a full-layer revision of the block. It takes A0's RTL with both changes of B0 and adds clock gates
+in front of the registers that load only a few times per shot, on A0's outline, pins and macro placement.
+Its sign-off goal is at most 110 mW on the workload run of the testbench, against 157.4 mW for A0 and B0.
+
+In A0's sign-off power run the 24,109 flops take 95.5 mW, the 4,800 buffers and inverters of the clock
+tree 41.6 mW, the SRAMs 4.7 mW, the 165 clock gates 0.45 mW and the other logic 15.2 mW. A flop on a
+free-running clock takes 5 to 8 uW on ``clk`` and about 4.7 uW on ``rx_clk``, nearly all of it at its
+clock pin. Behind a gate that stays closed it takes almost nothing (0.01 uW in the active L set). The
+11,481 flops behind the veto groups' gates take 21.0 mW, and the other 12,628 take 74.5 mW. We traced
+every clock pin of A0's routed database up to the buffers above it and shared each buffer's power among
+the pins below it, which gives each unit its share of the tree in the power table at the end of this
+section.
+
+Gates
+^^^^^
+
+Every register of C0 holds the value of the B0 register of the same name in every cycle. A gate's
+enable must therefore be true in every cycle at whose end any register behind it would change in B0.
+Where the register already has a load condition, the enable is that condition, or a wider one where
+registers share a gate and keep their own conditions inside. A register whose condition is its gate's
+enable loses its hold multiplexer (5,305 of them go). Where the register loads in every cycle, the
+enable is a condition that covers every change of its input, and the table gives the reason. Each
+enable is computed in the cycle that ends with the load, from registers of the gate's own clock, and no
+enable crosses between the clocks. Every gate is a ``clock_gate`` instance whose test enable is
+``scan_en``. The gate cell drives only the top of its branch, and the tree builder clusters the branch
+below it in eights for the fanout limit. A record word of 118 flops, for example, gets 15 leaf buffers
+and two above them. Groups of fewer than ten flops stay on the ungated tree, which we call the free tree
+below. The veto groups' 165 gates stay as in A0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 22 7 7 20 27
+
+   * - Unit, gate
+     - Registers
+     - Flops per gate
+     - Gates
+     - Enable
+     - Why it covers every change
+   * - ``async_fifo``, ``g_word[i]``, in all five FIFOs
+     - ``mem_q[i]``
+     - 114 to 118, 128 in the readback FIFO
+     - 40
+     - ``!wr_full_q && wr_ptr_bin_q[2:0] == i``
+     - The word's own load condition, on its write clock (``rx_clk`` for the record FIFOs)
+   * - ``shot_controller``, ``g_entry[i]``
+     - ``queue_q[i]``
+     - 48
+     - 32
+     - ``queue_shift_q || (!queue_valid_q[i] && tim_changed_q)``
+     - An entry changes in a shift (close cycle 0) or as a free slot, which takes ``tim_pulse_id_q``
+       in every cycle. A free slot already holds the value that ``tim_pulse_id_q`` had a cycle before,
+       so it changes only in a cycle in which ``tim_pulse_id_q`` is new
+   * - ``shot_controller``, ``u_state_gate``
+     - ``queue_valid_q``, ``last_q``, ``announced_q``, ``close_pulse_id_q``
+     - 129
+     - 1
+     - ``announce || close_q``
+     - The valid bits change only with an announcement or a close strobe. The other three keep their
+       own conditions inside
+   * - ``bank_controller``, ``u_command_gate``
+     - ``command_enable_q``, ``command_read_q``, ``command_address_q``
+     - 10
+     - 16
+     - ``command_changed``
+     - The bank's copies change only in the cycle after the shot controller's command registers do
+   * - ``bank_controller``, ``u_capture_gate``
+     - ``capture_q``, ``tag_q``
+     - 67
+     - 16
+     - ``pin_read_q || read_pending_q || !sweep_done``
+     - ``tag_q`` changes at the end of close cycle 1 (``pin_read_q``), after ``close_pulse_id_q``.
+       DOUT changes only after a read, so ``capture_q`` changes at the end of close cycle 2
+       (``read_pending_q``). During the sweep the gate stays open and the capture registers follow
+       DOUT as in B0
+   * - ``source_select``, ``g_bus[n]``
+     - ``bus_present_q[n]``, ``bus_features_q[n]``
+     - 61
+     - 16
+     - ``close_delay_q[1] || close_delay_q[2] || !sweep_done``
+     - Bank n's outputs change only in close cycle 2 (tag) and close cycle 3 (capture), or during the
+       sweep
+   * - ``source_select``, ``g_group[g]``
+     - ``a_present_q``, ``a_features_q``, ``b_present_q``, ``b_features_q``
+     - 122
+     - 3
+     - ``bus_valid`` (close cycle 4)
+     - Own condition
+   * - ``write_crossbar``, ``u_query_gate``
+     - ``query_pulse_id_q``, ``query_source_q``, ``query_features_q``
+     - 75
+     - 1
+     - ``grant_valid``
+     - Own condition
+   * - ``write_crossbar``, ``u_test_gate``
+     - ``test_pulse_id_q``, ``test_features_q``, ``test_bank_q``
+     - 87
+     - 1
+     - ``query_present || test_present``
+     - ``test_bank_q`` is nonzero exactly while ``test_present`` and takes a new bit only with
+       ``query_present``. The other two keep ``query_present`` inside
+   * - ``write_crossbar``, ``u_lane_gate``
+     - ``lane_write_q``, ``lane_address_q``, ``lane_data_q``
+     - 88
+     - 1
+     - ``test_present || (|lane_write_q)``
+     - ``lane_address_q`` follows ``test_pulse_id_q``, which is new only while ``test_present``. Write
+       and data are nonzero only in the cycle after an accept, which needs ``test_present``
+   * - ``config_port``, ``u_bus_gate`` and ``u_answer_gate``
+     - ``reg_addr_q``, ``reg_wdata_q`` and ``answer_addr_q``, ``answer_value_q``
+     - 80
+     - 2
+     - ``cfg_valid`` and ``read_due_q``
+     - Own conditions
+   * - ``status_registers``, ``u_bus_gate``
+     - ``bus_addr_q``, ``bus_deadline_q``, ``bus_overflow_clear_q``, ``bus_late_flag_clear_q``
+     - 25
+     - 1
+     - ``reg_write || reg_read``
+     - ``reg_addr`` and ``reg_wdata`` change only at the edge that raises a strobe
+   * - ``status_registers``, ``u_read_gate``
+     - ``rdata_q``
+     - 64
+     - 1
+     - ``bus_read_q || read_done_q``
+     - ``rdata_q`` is nonzero only in the cycle after a read
+   * - ``status_registers``, ``g_counter[i]``
+     - ``counter_q[i]``
+     - 16
+     - 10
+     - ``count_event_q[i]``
+     - Own condition. The saturation test stays in the data path
+   * - ``veto_group``, ``u_bus_gate`` and ``u_read_gate``
+     - ``bus_offset_q``, ``bus_data_q`` and ``read_data_q``
+     - 72 and 64
+     - 6
+     - ``reg_write || reg_read`` and ``bus_read_q || read_done_q``
+     - As in ``status_registers``
+   * - ``group_config``, ``u_shadow_gate``
+     - ``threshold_shadow_q``, ``setup_shadow_q``
+     - 48
+     - 3
+     - ``threshold_write || setup_write``
+     - Own conditions, kept inside
+
+The 150 new gates hold 10,154 flops. With the veto groups' 165, C0 has 315 gates, and 21,635 of its
+24,131 flops sit behind them. Four kinds of register are added for the enables, 22 flops in all, each on
+the free tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 24 26 28
+
+   * - Register
+     - Unit
+     - Next value
+     - High in the cycle in which
+   * - ``tim_changed_q``
+     - ``shot_controller``
+     - ``tim_pulse_id != tim_pulse_id_q``
+     - ``tim_pulse_id_q`` holds a new value
+   * - ``command_changed_q`` (output ``command_changed``)
+     - ``shot_controller``
+     - The next command (enable, read, address) differs from ``command_enable_q``, ``command_read_q``,
+       ``command_address_q``
+     - The shot controller's command registers hold a new value
+   * - ``read_pending_q``
+     - Each ``bank_controller``
+     - ``pin_read_q``
+     - DOUT of a read is arriving (close cycle 2)
+   * - ``read_done_q``
+     - ``status_registers``, each ``veto_group``
+     - ``bus_read_q``
+     - The read data register holds an answer
+
+``tim_changed_q`` is a port register of ``tim_pulse_id``. Its compare tree has about seven levels behind
+the 2.2 ns input delay, like the increasing and deadline tests beside it. ``sweep_done`` and
+``command_changed`` now also reach every bank controller, and ``sweep_done`` the source select.
+
+The latch of a gate takes its enable while the clock is low, and the enable must settle before the
+rising edge at the gate, which comes earlier than at the gate's flops by the branch below it. The
+longest enables are ``sweep_done`` and ``command_changed``, which run from the shot controller at the
+notch's inner corner to the channels and the source select. Both come straight from registers and have
+the rest of the period.
+
+These registers stay on the free tree:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Registers
+     - Reason
+   * - Every ``synchronizer`` and ``reset_synchronizer``, the FIFO pointers, ``wr_full_q`` and
+       ``rd_empty_q``
+     - They must sample every edge of their clock, and a reset release must not wait for a gate
+   * - ``tim_valid_q``, ``tim_pulse_id_q``, ``increasing_q``, ``arrival_reaches_q``, ``tim_changed_q``,
+       ``veto_valid_q``, ``veto_data_q``, and the registers of ``record_ingress`` and
+       ``readback_egress``
+     - Port registers, whose budgets count from the mean clock arrival (Port budgets, below)
+   * - ``pin_enable_q``, ``pin_write_q``, ``pin_read_q``, ``pin_address_q``, ``pin_data_q``, 75 per bank
+     - They launch the SRAM inputs, and the SRAM lead is measured from them (SRAM lead, below)
+   * - ``cfg_valid_q``, ``cfg_is_write_q``, ``cfg_addr_q``, ``cfg_data_q``
+     - They load every cycle from the head of FIFO 0, which changes in any cycle while that FIFO is
+       empty, since the word at its write pointer follows ``rec0_tdata``
+   * - ``query_pulse_id_q`` of the shot controller, ``read_wait_addr_q``, ``read_due_addr_q``
+     - They copy, one or two cycles late, a value that changes with each grant or bus strobe. An exact
+       enable would need a delayed copy of that event, for about 0.7 mW together
+   * - ``close_age_q``, ``phase_q``, ``verdict_wait_q``, ``close_delay_q``, the stage selects and
+       ``held_q`` of the crossbar, the strobes and the event registers
+     - Counters and pipeline flags that load in most cycles, or groups of fewer than ten flops
+   * - ``verdict_veto_q``, ``late_flag_q``
+     - B0 loads them in every cycle
+   * - The 254 spare flops
+     - An ECO flop needs the free clock, so the spares stay on free leaves and never behind a gate
+
+SRAM lead
+^^^^^^^^^
+
+The pin registers stay on the free tree, so the lead keeps A0's construction and bounds. The SRAM
+branch is built 1.25 ns ahead of them, the lower bound is 0.97 ns at slow and 0.479 ns at fast, and
+layouts 10 to 12 met it at fast with only 20 to 46 ps to spare. A gate in front of the pin registers
+would move their clock by the offset between its branch and the free one, which the tree builder
+balances only coarsely. Their exact enable would also be the activity of the write lane, because all
+sixteen banks copy the shared lane in every cycle. That is high in about a third of the workload's
+cycles, and the gate would save some 8 mW that the goal does not need.
+
+The capture registers sit behind the capture gate with ``tag_q``, and for them the lead is taken to the
+gated branch. They bound it only from above, by DOUT hold (at most 1.76 ns at fast, built at about
+0.5 ns), and they end the read path, which has 1.40 ns of slack. An offset of a few hundred picoseconds
+between their branch and the free one leaves both with margin. The command registers launch only into
+the pin registers, a path inside the bank that timing repair treats like any other. As for A0, the hold
+report after clock tree synthesis lists every SRAM pin and every capture register at both corners.
+
+Port budgets
+^^^^^^^^^^^^
+
+With 17,955 of the 19,986 ``clk`` flops and 3,680 of the 4,145 ``rx_clk`` flops behind gates, the mean
+clock arrival from which the port budgets count is set by gated leaves. The record words are port
+registers themselves, because the word at the write pointer takes ``tdata`` through the entry
+multiplexer, and they make up most of the 4,080 port registers of ``rx_clk``. All other port registers
+stay on the free tree. Every port register must stay within 0.5 ns of the mean at every corner, where
+A0 has 0.069 ns on ``clk`` and 0.047 ns on ``rx_clk`` at slow. The flow reads the constraints again after
+the tree, as for A0, and the budgets follow the mean.
+
+Resets and modes
+^^^^^^^^^^^^^^^^
+
+No reset passes through a gate, and the gates' latches have no reset. A reset therefore never waits
+for a gate. The minimum reset lengths stay as the interface specification gives them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Event
+     - Gates and gated registers
+   * - ``rst_n`` asserted
+     - Every ``clk`` register, and every record word through ``record_mem_rst_n``, is cleared at once,
+       with its gate open or closed. While ``rst_n`` is low the enables come from reset values. They
+       close every gate except the capture and read bus gates, which ``!sweep_done`` holds open
+   * - First cycles after ``rst_n``
+     - The release reaches the gated clock pins within one period like all others, and recovery is timed
+       at the gated leaves. The capture registers take DOUT in every cycle of the sweep, as in B0, and
+       pick up the word that the SRAM kept from its last read before the reset. The bank command gates
+       open in the cycle after the shot controller's first sweep command, and the record and readback
+       words when their write side first shows not full
+   * - ``rx_rst_n`` alone
+     - The record FIFOs' write sides and, carried into ``clk``, the readback FIFO's write side show full,
+       which closes their word gates. ``readback_mem_rst_n`` clears the readback words, and the record
+       words keep their contents as in B0. The other ``clk`` gates run on
+   * - Carried resets
+     - After ``rst_n`` falls, a record FIFO's write side can take beats for up to three ``rx_clk``
+       edges with its word gate open, while ``record_mem_rst_n`` already holds the words cleared. The
+       readback FIFO's write side does the same for two ``clk`` edges after ``rx_rst_n`` falls, against
+       ``readback_mem_rst_n``. Those entries are lost, as in B0
+   * - Shift mode (``scan_en`` and ``test_mode`` at 1)
+     - ``SCE`` opens every gate, so every flop shifts on both clocks, and the reset synchronizers pass
+       the pins
+   * - Change between func and shift
+     - ``scan_en`` is static in a mode. A change reaches each latch in the next low phase of its clock
+       and cuts no clock pulse short. After a shift the enables come from the shifted-in state, and
+       functional use starts with ``rst_n``, as for A0
+
+The chains are stitched by location as for A0 and run through gated and free leaves alike. In shift
+mode a hop between two branches sees their offset as shift hold, which hold repair covers.
+
+Power estimate
+^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 18 18 18
+
+   * - Unit, flops with their share of the tree
+     - Flops
+     - Behind gates, A0 and C0
+     - A0, mW
+     - C0 estimate, mW
+   * - Record FIFOs
+     - 3,848
+     - 0 and 3,680
+     - 27.0
+     - 5.8
+   * - Readback FIFO
+     - 1,066
+     - 0 and 1,024
+     - 9.6
+     - 1.9
+   * - Shot controller
+     - 1,802
+     - 0 and 1,665
+     - 16.2
+     - 2.6
+   * - Bank controllers
+     - 2,448
+     - 0 and 1,232
+     - 23.7
+     - 13.9
+   * - Source select
+     - 1,349
+     - 0 and 1,342
+     - 12.4
+     - 1.1
+   * - Write crossbar
+     - 352
+     - 0 and 250
+     - 3.5
+     - 1.8
+   * - Status registers and configuration port
+     - 471
+     - 0 and 409
+     - 4.2
+     - 0.8
+   * - Veto groups
+     - 12,105
+     - 11,481 and 12,033
+     - 33.7
+     - 28.5
+   * - Spares, ingress, egress, veto output, synchronizers
+     - 690
+     - 0 and 0
+     - 6.6
+     - 6.6
+   * - SRAMs with their clock branch
+     -
+     -
+     - 5.0
+     - 5.0
+   * - Clock gate cells
+     -
+     - 165 and 315
+     - 0.4
+     - 0.9
+   * - Other logic, with the enables
+     -
+     -
+     - 15.2
+     - 15.5
+   * - Total
+     - 24,131
+     - 11,481 and 21,635
+     - 157.4
+     - 84
+
+The estimate takes its activity from A0's workload run, 25,332 ``clk`` cycles with 451 closes. The close
+strobe is high in 1.8% of the cycles and the crossbar's test stage in 28%. No FIFO is ever full, and
+each word gate is open in one cycle of eight. A gated flop takes its A0 power times the fraction of cycles in
+which its gate is open, plus 0.3 uW for its data pin and leakage. A gated branch takes 2.2 uW per flop
+while open, which is what the datapath gates' branches take (3.98 mW for 3,873 flops, open in 46% of the
+cycles). The free tree shrinks with its sinks, each of its buffers shared among the clock pins below it,
+and each new gate takes 2.7 uW, the mean of the 165 in A0, plus one sink's share of the free tree. The
+clock tree then comes to about 16 mW and the flops to about 46 mW. If a closed flop took 1 uW and 40% of
+the moved flops' share of the free tree stayed, the total would be about 101 mW, still under the goal.
+The largest items are the record words (21 mW saved), the shot queue (12.6 mW), the capture registers
+and the read bus (17 mW together) and the readback words (7.8 mW).
+
+Each unit of C0 is proved equal to its B0 RTL, register by register and by induction, with each gate
+modelled as a latch and an AND. Where a gate's reason rests on another unit, that fact is an
+assumption of the proof and is proved on the unit that provides it. DOUT changes only after a read, the
+bank outputs change only in close cycles 2 and 3 or during the sweep, and ``reg_addr`` and ``reg_wdata``
+change only at the edge that raises a strobe. The testbench, the test cases and the reference model stay
+as they are, and every run must pass on C0 in both simulators.
