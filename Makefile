@@ -370,5 +370,5 @@ b0-checks: eco-b0 xor-b0 equiv-b0 b0-synth b0-eco-paths b0-paths
 signoff-b0: b0-checks
 	signoff run signoff/monohull_b0.toml -j $(THREADS) --record
 
-# Revision B0 and the hand-off views
-include eco/b0.mk eco/eco.mk handoff.mk
+# Revisions B0 and C0 and the hand-off views
+include eco/b0.mk eco/eco.mk c0/c0.mk handoff.mk

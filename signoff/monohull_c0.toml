@@ -1,0 +1,66 @@
+# Revision C0, the full-layer revision with B0's changes and clock gating, against its own limits
+include = "signoff/monohull_c0.limits.toml"
+
+# The patched copy that make c0-source writes, with its paths relocated from the root
+design = "build/c0/src/design.json"
+
+[files]
+synth = "build/c0/synth/monohull.v"
+def = "build/c0/flow/final.def"
+gds = "build/c0/flow/final.gds"
+
+# C0 keeps A0's footprint: the die, the core and every pin's shape, edge and order.
+[frozen]
+start = "build/flow/final.def"
+keep = ["pins", "pin_order", "outline"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after the first global placement"
+
+# The layout is made with the kit's own technology LEF, whose via rules the flow's grid uses.
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
+       "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef",
+       "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef"]
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rbk_fifo.rd_ptr_gray_q", "u_rbk_fifo.wr_ptr_gray_q", "u_rec_fifo*.rd_ptr_gray_q", "u_rec_fifo*.wr_ptr_gray_q"]
+stages = 3
+reason = "FIFO pointers cross in Gray code, one bit changing per step, through three stages"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rbk_fifo.mem_q", "u_rec_fifo*.mem_q"]
+reason = "FIFO words are read only after the synchronized write pointer covers them, so they are held while read"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_sync.stage_q", "u_rec_mem_rst_sync.stage_q", "u_rst_carry.stage_q"]
+reason = "the core reset pin asserts at once and is released through a synchronizer in each domain that it clears"
+
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n"]
+to = ["u_rx_rst_sync.stage_q", "u_rbk_mem_rst_sync.stage_q", "u_rx_rst_carry.stage_q"]
+reason = "the receiver reset pin asserts at once and is released through a synchronizer in each domain that it clears"
+
+# The kit's extra rules are left out above 10,000 cells, as at a release.
+[decks]
+extra_rules = false
