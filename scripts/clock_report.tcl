@@ -110,25 +110,51 @@ dict for {clock sides} $groups {
 }
 
 # SRAM clock lead
-# The lead is the bank's register mean less its SRAM's clock arrival.
-set leads {}
-foreach pin [lsort -dictionary [lmap sram_pin [get_pins -hierarchical */A_CLK] {get_full_name $sram_pin}]] {
-  regexp {^(u_bank\[\d+\])} $pin -> bank
-  set times [dict values [dict filter $register_arrival key "[string map {\[ \\\[ \] \\\]} $bank].*"]]
-  set lead [expr {[mean $times] - [arrival [get_pins $pin] clk]}]
-  lappend leads $lead
-  say [format "lead %-9s %.3f ns over %d registers" $bank $lead [llength $times]]
+# The lead is a register mean less the SRAM's clock arrival. Input hold bounds it from below on the
+# registers that drive the SRAM's pins, and DOUT hold from above on those that capture its output. The
+# two can sit on different branches once the capture registers have a gate of their own, so each bound
+# is taken on its own registers, bank by bank, with the offset between the two printed.
+proc bank_cells {cells} {
+  set names {}
+  foreach cell $cells {
+    set name [get_full_name $cell]
+    if {[dict exists $::register_arrival $name]} {
+      lappend names $name
+    }
+  }
+  return [lsort -unique $names]
 }
-if {[llength $leads] != 16} {
-  error "clock report: expected 16 SRAM clock pins, found [llength $leads]"
+set pin_leads {}
+set capture_leads {}
+foreach sram_cell [lsort -dictionary [lmap pin [get_pins -hierarchical */A_CLK] {get_full_name [$pin instance]}]] {
+  regexp {^(u_bank\[\d+\])} $sram_cell -> bank
+  set sram_arrival [arrival [get_pins $sram_cell/A_CLK] clk]
+  set inputs [get_pins [lmap name {A_ADDR* A_DIN* A_MEN A_WEN A_REN} {string cat $sram_cell/ $name}]]
+  set drivers [bank_cells [get_fanin -to $inputs -startpoints_only -only_cells]]
+  set captures [bank_cells [get_fanout -from [get_pins $sram_cell/A_DOUT*] -endpoints_only -only_cells]]
+  if {![llength $drivers] || ![llength $captures]} {
+    error "clock report: $sram_cell has [llength $drivers] pin registers and [llength $captures] capture registers"
+  }
+  set pin_lead [expr {[mean [lmap name $drivers {dict get $register_arrival $name}]] - $sram_arrival}]
+  set capture_lead [expr {[mean [lmap name $captures {dict get $register_arrival $name}]] - $sram_arrival}]
+  lappend pin_leads $pin_lead
+  lappend capture_leads $capture_lead
+  say [format "lead %-9s %.3f ns over %d pin registers, %.3f ns over %d capture registers, offset %+.3f ns" \
+    $bank $pin_lead [llength $drivers] $capture_lead [llength $captures] [expr {$capture_lead - $pin_lead}]]
 }
-set sorted [lsort -real $leads]
-say [format "lead min %.3f mean %.3f max %.3f ns" [lindex $sorted 0] [mean $leads] [lindex $sorted end]]
+if {[llength $pin_leads] != 16} {
+  error "clock report: expected 16 SRAM clock pins, found [llength $pin_leads]"
+}
+set pin_sorted [lsort -real $pin_leads]
+set capture_sorted [lsort -real $capture_leads]
+say [format "lead to pin registers min %.3f mean %.3f max %.3f ns, to capture registers min %.3f mean %.3f max %.3f ns" \
+  [lindex $pin_sorted 0] [mean $pin_leads] [lindex $pin_sorted end] \
+  [lindex $capture_sorted 0] [mean $capture_leads] [lindex $capture_sorted end]]
 
 # Verdicts
 # The lead's bounds are the specification's (SRAM clock lead): at least 0.97 ns at
-# slow and 0.479 ns at fast for SRAM input hold, at most 3.3 ns at slow for DOUT
-# hold. Port registers keep within 0.5 ns of the mean, sign-off's bar with macros.
+# slow and 0.479 ns at fast for SRAM input hold, at most 3.3 ns at slow and 1.76 ns
+# at fast for DOUT hold. Port registers keep within 0.5 ns of the mean, sign-off's bar with macros.
 # A failure whose key stands in CHECK_PENDING is printed as open.
 set pending {}
 if {[info exists ::env(CHECK_PENDING)]} {
@@ -144,8 +170,9 @@ set bounds [dict create slow {0.97 3.3} fast {0.479 1.76}]
 lassign [dict get $bounds $corner] least most
 set failed 0
 foreach {key ok text} [list \
-  clock_sram_lead_$corner [expr {[lindex $sorted 0] >= $least && [lindex $sorted end] <= $most}] \
-    [format "SRAM lead %.3f to %.3f ns against %.3f to %.2f ns" [lindex $sorted 0] [lindex $sorted end] $least $most] \
+  clock_sram_lead_$corner [expr {[lindex $pin_sorted 0] >= $least && [lindex $capture_sorted end] <= $most}] \
+    [format "SRAM lead at least %.3f ns to pin registers and at most %.3f ns to capture registers against %.3f to %.2f ns" \
+      [lindex $pin_sorted 0] [lindex $capture_sorted end] $least $most] \
   clock_port_registers_$corner [expr {$worst_port <= 0.5}] \
     [format "port registers at most %.3f ns from their mean against 0.5 ns" $worst_port]] {
   set verdict [expr {$ok ? "PASS" : ([lsearch -exact $pending $key] >= 0 ? "OPEN" : "FAIL")}]
