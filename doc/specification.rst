@@ -939,10 +939,13 @@ enable loses its hold multiplexer (5,305 of them go). Where the register loads i
 enable is a condition that covers every change of its input, and the table gives the reason. Each
 enable is computed in the cycle that ends with the load, from registers of the gate's own clock, and no
 enable crosses between the clocks. Every gate is a ``clock_gate`` instance whose test enable is
-``scan_en``. The gate cell drives only the top of its branch, and the tree builder clusters the branch
-below it in eights for the fanout limit. A record word of 118 flops, for example, gets 15 leaf buffers
-and two above them. Groups of fewer than ten flops stay on the ungated tree, which we call the free tree
-below. The veto groups' 165 gates stay as in A0.
+``scan_en``, which now reaches every unit with a gate. The gate cell drives only the top of its branch,
+and the tree builder clusters the branch below it in eights for the fanout limit. A record word of 118
+flops, for example, gets 15 leaf buffers and two above them. The tree builder can leave a clock net of
+ten sinks or fewer without a tree, and the gate cell would then drive up to ten clock pins, over the
+fanout limit of 8. Groups of ten flops or fewer therefore stay on the ungated tree, which we call the
+free tree below, and the tree step must buffer any gated net that is still left without a leaf buffer.
+The veto groups' 165 gates stay as in A0.
 
 .. list-table::
    :header-rows: 1
@@ -954,13 +957,13 @@ below. The veto groups' 165 gates stay as in A0.
      - Gates
      - Enable
      - Why it covers every change
-   * - ``async_fifo``, ``g_word[i]``, in all five FIFOs
+   * - ``async_fifo``, ``g_word[i].u_gate``, in all five FIFOs
      - ``mem_q[i]``
-     - 114 to 118, 128 in the readback FIFO
+     - 114, 118 in record FIFO 0, 128 in the readback FIFO
      - 40
      - ``!wr_full_q && wr_ptr_bin_q[2:0] == i``
      - The word's own load condition, on its write clock (``rx_clk`` for the record FIFOs)
-   * - ``shot_controller``, ``g_entry[i]``
+   * - ``shot_controller``, ``g_entry[i].u_gate``
      - ``queue_q[i]``
      - 48
      - 32
@@ -976,28 +979,29 @@ below. The veto groups' 165 gates stay as in A0.
      - The valid bits change only with an announcement or a close strobe. The other three keep their
        own conditions inside
    * - ``bank_controller``, ``u_command_gate``
-     - ``command_enable_q``, ``command_read_q``, ``command_address_q``
-     - 10
+     - ``command_enable_q``, ``command_read_q``, ``command_address_q``, ``tag_q``
+     - 13
      - 16
      - ``command_changed``
-     - The bank's copies change only in the cycle after the shot controller's command registers do
+     - The bank's copies change only in the cycle after the shot controller's command registers do.
+       ``tag_q`` follows ``close_pulse_id_q``, which is new in close cycle 1, the cycle in which the
+       shot controller's ``command_enable_q`` has just fallen
    * - ``bank_controller``, ``u_capture_gate``
-     - ``capture_q``, ``tag_q``
-     - 67
+     - ``capture_q``
+     - 64
      - 16
-     - ``pin_read_q || read_pending_q || !sweep_done``
-     - ``tag_q`` changes at the end of close cycle 1 (``pin_read_q``), after ``close_pulse_id_q``.
-       DOUT changes only after a read, so ``capture_q`` changes at the end of close cycle 2
+     - ``read_pending_q || !sweep_done``
+     - DOUT changes only after a read, so ``capture_q`` changes at the end of close cycle 2
        (``read_pending_q``). During the sweep the gate stays open and the capture registers follow
        DOUT as in B0
-   * - ``source_select``, ``g_bus[n]``
+   * - ``source_select``, ``g_bus[n].u_gate``
      - ``bus_present_q[n]``, ``bus_features_q[n]``
      - 61
      - 16
      - ``close_delay_q[1] || close_delay_q[2] || !sweep_done``
      - Bank n's outputs change only in close cycle 2 (tag) and close cycle 3 (capture), or during the
        sweep
-   * - ``source_select``, ``g_group[g]``
+   * - ``source_select``, ``g_group[g].u_gate``
      - ``a_present_q``, ``a_features_q``, ``b_present_q``, ``b_features_q``
      - 122
      - 3
@@ -1041,7 +1045,7 @@ below. The veto groups' 165 gates stay as in A0.
      - 1
      - ``bus_read_q || read_done_q``
      - ``rdata_q`` is nonzero only in the cycle after a read
-   * - ``status_registers``, ``g_counter[i]``
+   * - ``status_registers``, ``g_counter[i].u_gate``
      - ``counter_q[i]``
      - 16
      - 10
@@ -1061,8 +1065,12 @@ below. The veto groups' 165 gates stay as in A0.
      - Own conditions, kept inside
 
 The 150 new gates hold 10,154 flops. With the veto groups' 165, C0 has 315 gates, and 21,635 of its
-24,131 flops sit behind them. Four kinds of register are added for the enables, 22 flops in all, each on
-the free tree.
+24,131 flops sit behind them. Synthesis of C0 gives 23,877 registers and 315 clock gates, and the spare
+flops are added in the layout. The FIFO words keep the register name ``mem_q``. The array is declared in
+the FIFO and each word is loaded in a block of its own under its gate, so that the crossing constraints
+(``u_rec_fifo*/mem_q*``, ``u_rbk_fifo/mem_q*``) and the sign-off crossing entries still find all 4,704
+of them. Four kinds of register are added for the enables, 22 flops in all, each on the free tree and
+each cleared by the core reset.
 
 .. list-table::
    :header-rows: 1
@@ -1092,7 +1100,8 @@ the free tree.
 
 ``tim_changed_q`` is a port register of ``tim_pulse_id``. Its compare tree has about seven levels behind
 the 2.2 ns input delay, like the increasing and deadline tests beside it. ``sweep_done`` and
-``command_changed`` now also reach every bank controller, and ``sweep_done`` the source select.
+``command_changed`` now also reach every bank controller, and ``sweep_done`` the source select. No
+port that A0 has is removed.
 
 The latch of a gate takes its enable while the clock is low, and the enable must settle before the
 rising edge at the gate, which comes earlier than at the gate's flops by the branch below it. The
@@ -1124,8 +1133,9 @@ These registers stay on the free tree:
      - They copy, one or two cycles late, a value that changes with each grant or bus strobe. An exact
        enable would need a delayed copy of that event, for about 0.7 mW together
    * - ``close_age_q``, ``phase_q``, ``verdict_wait_q``, ``close_delay_q``, the stage selects and
-       ``held_q`` of the crossbar, the strobes and the event registers
-     - Counters and pipeline flags that load in most cycles, or groups of fewer than ten flops
+       ``held_q`` of the crossbar, the shot controller's ``command_enable_q``, ``command_read_q`` and
+       ``command_address_q``, ``deadline_q``, the strobes and the event registers
+     - Counters and pipeline flags that load in most cycles, or groups of ten flops or fewer
    * - ``verdict_veto_q``, ``late_flag_q``
      - B0 loads them in every cycle
    * - The 254 spare flops
@@ -1142,12 +1152,19 @@ balances only coarsely. Their exact enable would also be the activity of the wri
 sixteen banks copy the shared lane in every cycle. That is high in about a third of the workload's
 cycles, and the gate would save some 8 mW that the goal does not need.
 
-The capture registers sit behind the capture gate with ``tag_q``, and for them the lead is taken to the
-gated branch. They bound it only from above, by DOUT hold (at most 1.76 ns at fast, built at about
-0.5 ns), and they end the read path, which has 1.40 ns of slack. An offset of a few hundred picoseconds
-between their branch and the free one leaves both with margin. The command registers launch only into
-the pin registers, a path inside the bank that timing repair treats like any other. As for A0, the hold
-report after clock tree synthesis lists every SRAM pin and every capture register at both corners.
+The capture registers sit alone behind the capture gate, and for them the lead is taken to the gated
+branch. They bound it only from above, by DOUT hold (at most 1.76 ns at fast, built at about 0.5 ns),
+and they end the read path, which has 1.40 ns of slack. An offset of a few hundred picoseconds between
+their branch and the free one leaves both with margin. The command copies launch only into the pin
+registers and ``tag_q`` only into the tag compare, paths inside the bank that timing repair treats like
+any other.
+
+A mean over all of a bank's registers would hide a late gated branch. If the gated branches of a bank
+arrived 0.12 ns after its pin registers at fast, a lead of 0.475 ns to the pin registers, under the
+bound, would read as 0.536 ns. The clock report therefore checks the lower bound on the lead to the pin
+registers alone and the upper bound on the lead to the capture registers alone, bank by bank at both
+corners, and prints the offset between the two. As for A0, the hold report after clock tree synthesis
+lists every SRAM pin and every capture register at both corners.
 
 Port budgets
 ^^^^^^^^^^^^
@@ -1180,8 +1197,8 @@ for a gate. The minimum reset lengths stay as the interface specification gives 
      - The release reaches the gated clock pins within one period like all others, and recovery is timed
        at the gated leaves. The capture registers take DOUT in every cycle of the sweep, as in B0, and
        pick up the word that the SRAM kept from its last read before the reset. The bank command gates
-       open in the cycle after the shot controller's first sweep command, and the record and readback
-       words when their write side first shows not full
+       open in the first cycle in which the shot controller's command registers hold a sweep command,
+       and the record and readback words when their write side first shows not full
    * - ``rx_rst_n`` alone
      - The record FIFOs' write sides and, carried into ``clk``, the readback FIFO's write side show full,
        which closes their word gates. ``readback_mem_rst_n`` clears the readback words, and the record
@@ -1258,7 +1275,7 @@ Power estimate
      - 690
      - 0 and 0
      - 6.6
-     - 6.6
+     - 8.6
    * - SRAMs with their clock branch
      -
      -
@@ -1278,7 +1295,7 @@ Power estimate
      - 24,131
      - 11,481 and 21,635
      - 157.4
-     - 84
+     - 86
 
 The estimate takes its activity from A0's workload run, 25,332 ``clk`` cycles with 451 closes. The close
 strobe is high in 1.8% of the cycles and the crossbar's test stage in 28%. No FIFO is ever full, and
@@ -1287,14 +1304,44 @@ which its gate is open, plus 0.3 uW for its data pin and leakage. A gated branch
 while open, which is what the datapath gates' branches take (3.98 mW for 3,873 flops, open in 46% of the
 cycles). The free tree shrinks with its sinks, each of its buffers shared among the clock pins below it,
 and each new gate takes 2.7 uW, the mean of the 165 in A0, plus one sink's share of the free tree. The
-clock tree then comes to about 16 mW and the flops to about 46 mW. If a closed flop took 1 uW and 40% of
-the moved flops' share of the free tree stayed, the total would be about 101 mW, still under the goal.
+254 spare flops stand on a grid of at most 150 um over every row, also where hardly any other free flop
+remains (7 in the source select band, none among the storage words). About 200 free leaves then carry
+only one or two spares and still take a whole leaf buffer and its feed, so we count a leaf at A0's
+8.7 uW for every spare cluster without a free neighbour, about 2 mW in the row of the spares. The clock
+tree then comes to about 18 mW and the flops to about 46 mW. If a closed flop took 1 uW and 40% of the
+moved flops' share of the free tree stayed, the total would be about 103 mW, still under the goal.
 The largest items are the record words (21 mW saved), the shot queue (12.6 mW), the capture registers
-and the read bus (17 mW together) and the readback words (7.8 mW).
+and the read bus (17 mW together) and the readback words (7.8 mW). C0's measured power by unit and cell
+kind, from the sign-off power run on its layout, is compared with this table row by row.
 
-Each unit of C0 is proved equal to its B0 RTL, register by register and by induction, with each gate
-modelled as a latch and an AND. Where a gate's reason rests on another unit, that fact is an
-assumption of the proof and is proved on the unit that provides it. DOUT changes only after a read, the
-bank outputs change only in close cycles 2 and 3 or during the sweep, and ``reg_addr`` and ``reg_wdata``
-change only at the edge that raises a strobe. The testbench, the test cases and the reference model stay
-as they are, and every run must pass on C0 in both simulators.
+Verification
+^^^^^^^^^^^^
+
+C0's synthesized netlist is proved equal to C0's RTL, as A0's is to its own. C0's function against B0
+is not proved. It rests on B0's testbench, every run of which must pass on C0 in both simulators, and on
+a lockstep simulation that runs C0 and B0 side by side on the testbench's stimulus and compares every
+output and every register of B0's names in every cycle of both clocks.
+
+The gates' reasons rest on a few facts that hold in every state reached from reset, though not in every
+state, so an induction over the registers alone would fail on them. With ``queue_valid_q[i]`` at 0,
+``tim_changed_q`` at 0, ``queue_q[i]`` at 1 and ``tim_pulse_id_q`` at 2, for example, B0 would load 2
+into the entry while C0 keeps 1, but no such state follows from reset. The facts are these:
+
+* A free queue entry holds ``tim_pulse_id_q`` unless ``tim_changed_q`` is high
+  (``!queue_valid_q[i] && !tim_changed_q`` implies ``queue_q[i] == tim_pulse_id_q``).
+* A bank's command copies equal the shot controller's command registers unless ``command_changed_q`` is
+  high, and ``tag_q`` equals ``close_pulse_id_q[10:8]`` except in close cycle 1.
+* DOUT changes only after a read, as the SRAM's datasheet gives it in its operation table.
+* The bank outputs change only in close cycles 2 and 3 or during the sweep.
+* ``test_bank_q`` is nonzero exactly while ``test_present`` is high, and ``!test_present`` implies
+  ``lane_address_q == test_pulse_id_q[7:0]``. ``lane_data_q`` is nonzero exactly while
+  ``lane_write_q`` is.
+* ``reg_addr`` and ``reg_wdata`` change only at the edge that raises a strobe, and ``rdata_q`` and
+  ``read_data_q`` are nonzero only while ``read_done_q`` is high.
+
+B0's testbench already has the twelve runs that sign-off allows, so C0's own tests go into existing
+runs through a bench patch of C0, as B0's did, with all runs kept within 40 seconds together. One of
+them has a record of shot P accepted in close cycle -2 and the test stage empty in close cycles -1 and
+0, and then jumps to P + 2048 without a record from that source. Without the ``|lane_write_q`` term of
+the lane gate the clearing write would put P's record back, and P + 2048 would score P's features. The
+test cases and the reference model stay as they are.
