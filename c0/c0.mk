@@ -78,3 +78,43 @@ c0-footprint:
 # Sign-off of C0 against its own limits
 signoff-c0: c0-checks
 	signoff run signoff/$(TOP)_c0.toml -j $(THREADS) --record
+
+# Lockstep against B0
+# The C0 bench runs with a renamed copy of B0's RTL bound in beside dut, and every output port and every
+# register of the same name in both must be equal after each edge of clk and rx_clk.
+.PHONY: c0-lockstep
+
+LOCKSTEP_DIR = $(C0_DIR)/lockstep
+LOCKSTEP_REFERENCE_RTL = $(addprefix $(LOCKSTEP_DIR)/reference/,$(notdir $(B0_RTL)))
+LOCKSTEP_PAIRS = $(LOCKSTEP_DIR)/lockstep_pairs.svh
+LOCKSTEP_BINARY = $(LOCKSTEP_DIR)/verilator/$(BENCH_TOP)
+LOCKSTEP_INPUTS = $(C0_RTL) $(B0_RTL) $(C0_SOURCE)/tb/files.f $(C0_SOURCE)/tb/monohull_tb.sv c0/lockstep.py \
+  c0/lockstep_check.sv
+
+$(LOCKSTEP_DIR)/inputs.sha: FORCE $(C0_APPLIED) $(B0_APPLIED)
+	$(call stamp,$(LOCKSTEP_INPUTS),$(PDK_ROOT) $(BENCH_OPTIONS))
+
+# Register pairs
+# Both sides are read from the files that the simulator compiles, B0 after its renaming.
+$(LOCKSTEP_PAIRS): $(LOCKSTEP_DIR)/inputs.sha
+	rm -rf $(LOCKSTEP_DIR)/reference
+	python3 c0/lockstep.py rename $(B0_RTL) --suffix _b0 --out $(LOCKSTEP_DIR)/reference
+	python3 c0/lockstep.py pairs --revision $(C0_RTL) --reference $(LOCKSTEP_REFERENCE_RTL) \
+	  --liberty $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIB) --work $(LOCKSTEP_DIR)/yosys \
+	  --report $(LOCKSTEP_DIR)/registers.txt -o $@
+
+$(LOCKSTEP_BINARY): $(LOCKSTEP_PAIRS)
+	@mkdir -p $(@D)
+	PDK_ROOT=$(PDK_ROOT) verilator --binary --timing -Wno-fatal $(BENCH_OPTIONS) --top-module $(BENCH_TOP) \
+	  -j $(THREADS) --Mdir $(@D)/obj -o ../$(BENCH_TOP) +incdir+$(LOCKSTEP_DIR) $(C0_RTL) $(LOCKSTEP_REFERENCE_RTL) \
+	  -f $(C0_SOURCE)/tb/files.f c0/lockstep_check.sv > $(@D)/build.log 2>&1 || { tail -n 30 $(@D)/build.log; exit 1; }
+
+# Every run's summary is checked even when a run fails, so that its differences are listed.
+c0-lockstep: $(LOCKSTEP_BINARY)
+	@grep -v "^  " $(LOCKSTEP_DIR)/registers.txt
+	@runs="$$(cat $(C0_RUNS))" && test -n "$$runs" || { echo "c0-lockstep: $(C0_RUNS) lists no run"; exit 1; }; \
+	  rm -rf $(LOCKSTEP_DIR)/runs; \
+	  BENCH_RUNS="$$runs" $(C0_SOURCE)/tb/run.sh $(LOCKSTEP_DIR)/runs $< +verilator+error+limit+100; bench=$$?; \
+	  grep -H -m 3 "%Error: .*lockstep:" $(LOCKSTEP_DIR)/runs/*.log; \
+	  python3 c0/lockstep.py summary --runs $(C0_RUNS) --logs $(LOCKSTEP_DIR)/runs; summary=$$?; \
+	  test $$bench -eq 0 && test $$summary -eq 0
