@@ -99,9 +99,12 @@ route_changes $places $results/9_eco_electrical_drc.rpt
 # database. Hold is repaired in the same round: the slew repair above sped up scan
 # hops, and on layout 14 one capture register's scan input then missed hold by
 # 0.03 ns.
+# FLOW_SETUP_MARGIN widens that aim for a revision whose paths read further apart: on C0 layout 1
+# a veto group's path through slow nand4 edges read +0.18 ns here and -0.013 ns at sign-off.
+set setup_margin [expr {[info exists ::env(FLOW_SETUP_MARGIN)] && $::env(FLOW_SETUP_MARGIN) ne "" ? $::env(FLOW_SETUP_MARGIN) : 0.1}]
 set places [cell_places]
 global_route -start_incremental
-repair_timing -setup -setup_margin 0.1 -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 route_changes $places $results/9_eco_setup_drc.rpt
 
@@ -115,5 +118,46 @@ set places [cell_places]
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 route_changes $places $results/9_eco_drc.rpt
+
+# Input ports without a buffer
+# The port buffers skip a port whose net a reset tree holds, and a later repair buffers such a port only
+# where its load calls for it. On C0 layout 1, rx_rst_n drove a mux, a reset pin and a buffer itself. Each
+# input port that switches and drives anything but buffers or delay cells gets a buffer in front of all
+# its loads.
+# test_mode and scan_en are held constant in both modes.
+set block [ord::get_db_block]
+set unbuffered {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND} || $net eq "NULL"
+      || [$bterm getName] in {test_mode scan_en}} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![string match sg13g2_antennanp [[[$iterm getInst] getMaster] getName]]} {
+      lappend loads $iterm
+    }
+  }
+  set logic [lmap iterm $loads {expr {[regexp {^sg13g2_(buf|dlygate)} [[[$iterm getInst] getMaster] getName]] ? [continue] : $iterm}}]
+  if {[llength $loads] && ![llength $logic]} {
+    continue
+  }
+  lappend unbuffered $net
+}
+if {[llength $unbuffered]} {
+  set places [cell_places]
+  global_route -start_incremental
+  foreach net $unbuffered {
+    set touch [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    set pins [lmap iterm [$net getITerms] {expr {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"
+      ? [continue] : "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}}]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $pins]
+    $net setDoNotTouch $touch
+    puts "eco: buffer in front of the [llength $pins] loads of input [$net getName]"
+  }
+  route_changes $places $results/9_eco_ports_drc.rpt
+}
 
 write_stage 9_eco
