@@ -105,8 +105,12 @@ OPENROAD ?= openroad
 SEED ?=
 # OUTLINE=WIDTH,HEIGHT keeps a die of that size in um instead of sizing it from the netlist.
 OUTLINE ?=
+# SETUP_MARGIN=NS is the routed setup touch-up's aim past zero (0.1 ns when unset).
+SETUP_MARGIN ?=
+# Open items of the project's own checks, by key
+OWN_PENDING ?= signoff/pending
 LAYOUT_ENV = FLOW_RESULTS=$(LAYOUT_DIR) FLOW_THREADS=$(THREADS) FLOW_NETLIST=$(LAYOUT_NETLIST) \
-  FLOW_SDC=$(firstword $(LAYOUT_SDC))$(if $(SEED), FLOW_SEED=$(SEED))$(if $(OUTLINE), FLOW_OUTLINE=$(OUTLINE))
+  FLOW_SDC=$(firstword $(LAYOUT_SDC))$(if $(SEED), FLOW_SEED=$(SEED))$(if $(OUTLINE), FLOW_OUTLINE=$(OUTLINE))$(if $(SETUP_MARGIN), FLOW_SETUP_MARGIN=$(SETUP_MARGIN))
 
 # $(call layout_stage,STAGE,SCRIPT,INPUTS)
 define layout_stage
@@ -240,9 +244,9 @@ CLOCK_REPORTS := $(LAYOUT_DIR)/clock_report_slow.txt $(LAYOUT_DIR)/clock_report_
 clock-report: $(CLOCK_REPORTS)
 	@cat $^
 
-$(LAYOUT_DIR)/clock_report_%.txt: $(LAYOUT_DIR)/10_final.odb scripts/clock_report.tcl tools/layout.tcl $(FUNC_SDC) signoff/pending
+$(LAYOUT_DIR)/clock_report_%.txt: $(LAYOUT_DIR)/10_final.odb scripts/clock_report.tcl tools/layout.tcl $(FUNC_SDC) $(OWN_PENDING)
 	CHECK_DB=$(LAYOUT_DIR)/final.odb CHECK_SDC=$(firstword $(FUNC_SDC)) CHECK_CORNER=$* CHECK_RULES=$(EXTRACTION_RULES) \
-	  CHECK_PENDING=signoff/pending CHECK_OUT=$@.new $(call pnr,scripts/clock_report.tcl,$(LAYOUT_DIR)/clock_report_$*.log)
+	  CHECK_PENDING=$(OWN_PENDING) CHECK_OUT=$@.new $(call pnr,scripts/clock_report.tcl,$(LAYOUT_DIR)/clock_report_$*.log)
 	mv $@.new $@
 
 # Slack on the paths that revision B0 changes, at the slow and fast corners
@@ -261,7 +265,7 @@ $(LAYOUT_DIR)/b0_paths_%.tsv: $(LAYOUT_DIR)/10_final.odb scripts/b0_paths.tcl to
 floorplan-check: $(LAYOUT_DIR)/floorplan_check.txt
 	@cat $<
 
-FLOORPLAN_CHECK_INPUTS := scripts/floorplan_check.tcl $(wildcard flow/*.tcl) signoff/pending $(LAYOUT_NETLIST) $(LAYOUT_DIR)/6_stitch.def \
+FLOORPLAN_CHECK_INPUTS := scripts/floorplan_check.tcl $(wildcard flow/*.tcl) $(OWN_PENDING) $(LAYOUT_NETLIST) $(LAYOUT_DIR)/6_stitch.def \
   $(LAYOUT_DIR)/7_grt.guide $(LAYOUT_DIR)/7_grt_congestion.map
 
 $(LAYOUT_DIR)/floorplan_check.sha: FORCE $(LAYOUT_DIR)/7_grt.odb
@@ -269,7 +273,7 @@ $(LAYOUT_DIR)/floorplan_check.sha: FORCE $(LAYOUT_DIR)/7_grt.odb
 
 $(LAYOUT_DIR)/floorplan_check.txt: $(LAYOUT_DIR)/floorplan_check.sha
 	CHECK_DEF=$(LAYOUT_DIR)/6_stitch.def CHECK_NETLIST=$(LAYOUT_NETLIST) CHECK_GUIDE=$(LAYOUT_DIR)/7_grt.guide \
-	  CHECK_MAP=$(LAYOUT_DIR)/7_grt_congestion.map CHECK_FLOW=flow CHECK_PENDING=signoff/pending$(if $(OUTLINE), CHECK_OUTLINE=$(OUTLINE)) \
+	  CHECK_MAP=$(LAYOUT_DIR)/7_grt_congestion.map CHECK_FLOW=flow CHECK_PENDING=$(OWN_PENDING)$(if $(OUTLINE), CHECK_OUTLINE=$(OUTLINE)) \
 	  $(OPENROAD) -no_init -exit scripts/floorplan_check.tcl > $@.log 2>&1 \
 	  || { grep -E "^(PASS|OPEN|FAIL)|^floorplan check" $@.log; exit 1; }
 	grep -E "^(PASS|OPEN|FAIL)|^floorplan check" $@.log > $@
@@ -347,9 +351,9 @@ $(SCAN_SHIFT_RESULT): $(SCAN_SHIFT_DIR)/inputs.sha
 # Routed layout against its targets: router markers, unrouted nets, slack on extracted wires
 .PHONY: route-check
 
-route-check: $(LAYOUT_DIR)/10_final.odb scripts/route_check.py signoff/pending
+route-check: $(LAYOUT_DIR)/10_final.odb scripts/route_check.py $(OWN_PENDING)
 	python3 scripts/route_check.py $(LAYOUT_DIR)/9_eco_drc.rpt --final-log $(LAYOUT_DIR)/10_final.log \
-	  --def $(LAYOUT_DIR)/final.def --pending signoff/pending
+	  --def $(LAYOUT_DIR)/final.def --pending $(OWN_PENDING)
 
 # Sign-off
 # The whole layout from a clean checkout to GDS, the project's own checks, then the sign-off
@@ -361,6 +365,7 @@ own-checks: equiv equiv-layout reset-x scan-shift floorplan-check capacity-probe
 signoff: own-checks
 	signoff run signoff/monohull.toml -j $(THREADS) --record
 	$(MAKE) --no-print-directory signoff-b0
+	$(MAKE) --no-print-directory signoff-c0
 
 # Revision B0 on the signed-off A0 layout: the ECO with its own checks, the XOR, the proof, the changed
 # paths' slack, then the sign-off command on B0's configuration

@@ -11,6 +11,10 @@ C0_RTL = $(addprefix $(C0_SOURCE)/,$(RTL))
 # A0's die, so that the chip's floorplan and the LEF footprint stay as they are
 C0_OUTLINE := 3238.08,2646.00
 
+# The routed setup touch-up aims 0.25 ns past zero: on C0 layout 1 a veto group's path through slow
+# nand4 edges read +0.18 ns in the flow and -0.013 ns at sign-off.
+C0_SETUP_MARGIN := 0.25
+
 # Patched copy
 # B0's patches go first, since C0 takes both of its changes, then every c0/*.patch in sorted order.
 c0-source: $(C0_APPLIED)
@@ -42,7 +46,8 @@ $(C0_APPLIED): $(C0_DIR)/source.sha
 # Every build rule of A0, run in a second make on the copy's RTL with C0's own folders and A0's outline
 C0_MAKE = $(MAKE) --no-print-directory RTL="$(C0_RTL)" SYNTH_DIR=$(C0_DIR)/synth LAYOUT_DIR=$(C0_DIR)/flow \
   OUTLINE=$(C0_OUTLINE) EQUIV_DIR=$(C0_DIR)/equiv EQUIV_LAYOUT_DIR=$(C0_DIR)/equiv_layout \
-  RESET_X_DIR=$(C0_DIR)/reset_x SCAN_SHIFT_DIR=$(C0_DIR)/scan_shift
+  RESET_X_DIR=$(C0_DIR)/reset_x SCAN_SHIFT_DIR=$(C0_DIR)/scan_shift OWN_PENDING=c0/pending \
+  SETUP_MARGIN=$(C0_SETUP_MARGIN)
 
 c0-synth: $(C0_APPLIED)
 	$(C0_MAKE) synth cells
@@ -68,7 +73,7 @@ C0_LEF := build/handoff/c0/$(TOP).lef
 
 c0-footprint:
 	$(MAKE) --no-print-directory $(C0_A0_LEF)
-	$(MAKE) --no-print-directory HANDOFF_LAYOUT_DIR=$(C0_DIR)/flow HANDOFF_DIR=$(dir $(C0_LEF)) $(C0_LEF)
+	$(MAKE) --no-print-directory HANDOFF_LAYOUT_DIR=$(C0_DIR)/flow HANDOFF_DIR=$(patsubst %/,%,$(dir $(C0_LEF))) $(C0_LEF)
 	python3 scripts/footprint_check.py $(C0_A0_LEF) $(C0_LEF) --top $(TOP) \
 	  --reference-def build/flow/final.def --revision-def $(C0_DIR)/flow/final.def > $(C0_FOOTPRINT).new \
 	  || { cat $(C0_FOOTPRINT).new; rm -f $(C0_FOOTPRINT).new; exit 1; }
@@ -106,7 +111,7 @@ $(LOCKSTEP_PAIRS): $(LOCKSTEP_DIR)/inputs.sha
 $(LOCKSTEP_BINARY): $(LOCKSTEP_PAIRS)
 	@mkdir -p $(@D)
 	PDK_ROOT=$(PDK_ROOT) verilator --binary --timing -Wno-fatal $(BENCH_OPTIONS) --top-module $(BENCH_TOP) \
-	  -j $(THREADS) --Mdir $(@D)/obj -o ../$(BENCH_TOP) +incdir+$(LOCKSTEP_DIR) $(C0_RTL) $(LOCKSTEP_REFERENCE_RTL) \
+	  -j $(THREADS) --output-split 20000 --Mdir $(@D)/obj -o ../$(BENCH_TOP) +incdir+$(LOCKSTEP_DIR) $(C0_RTL) $(LOCKSTEP_REFERENCE_RTL) \
 	  -f $(C0_SOURCE)/tb/files.f c0/lockstep_check.sv > $(@D)/build.log 2>&1 || { tail -n 30 $(@D)/build.log; exit 1; }
 
 # Every run's summary is checked even when a run fails, so that its differences are listed.
