@@ -1,11 +1,15 @@
 # Hand-off views of a routed layout for chip integration
-# make handoff writes A0's views and then B0's. handoff-views writes one revision's, A0 by default.
+# make handoff writes A0's views, then B0's and C0's, and holds C0's abstract to A0's. handoff-views writes
+# one revision's, A0 by default.
 .PHONY: handoff handoff-views
 
 handoff:
 	$(MAKE) --no-print-directory handoff-views
 	$(MAKE) --no-print-directory handoff-views HANDOFF_LAYOUT_DIR=$(B0_DIR)/eco HANDOFF_DIR=build/handoff/b0 \
 	  HANDOFF_SIGNOFF_DIR=build/signoff/$(TOP)_b0 HANDOFF_SPARE_MAP=
+	$(MAKE) --no-print-directory handoff-views HANDOFF_LAYOUT_DIR=$(C0_DIR)/flow HANDOFF_DIR=build/handoff/c0 \
+	  HANDOFF_SIGNOFF_DIR=build/signoff/$(TOP)_c0
+	$(MAKE) --no-print-directory c0-footprint
 
 HANDOFF_LAYOUT_DIR ?= build/flow
 HANDOFF_DIR ?= build/handoff/a0

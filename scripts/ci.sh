@@ -61,6 +61,12 @@ step b0-eco make eco-b0
 step b0-xor make xor-b0
 step b0-equivalence make equiv-b0
 
+# Revision C0 on A0's outline
+step c0-function bash -c "make c0-source && signoff run signoff/monohull_c0.toml --only lock,design,bench -j 8 --out build/signoff/ci_c0_function"
+step c0-synthesis make c0-synth
+step c0-layout make c0-layout
+step c0-checks make c0-checks
+
 mkdir -p build/ci
 cp "$logs"/*.log build/ci/
 rm -rf "$logs"
