@@ -196,8 +196,9 @@ clock-gating plan.
      - The lower bound is checked on the lead to the pin registers alone and the upper bound (DOUT hold)
        on the lead to the capture registers alone, bank by bank at both corners. The report also prints
        the offset between each bank's gated and free branches.
-     - Clock report on C0's layout at slow and fast, hold report after the tree with every SRAM pin and
-       capture register
+     - ``make c0-checks`` clock report on C0 layout 2: at fast at least 0.495 ns to the pin registers
+       and at most 0.720 ns to the capture registers, offsets between the branches of -0.194 to +0.196 ns
+       at slow
    * - R24
      - moderate
      - Each ``u_command_gate`` holds exactly 10 flops, and the tree builder can leave a clock net of ten
@@ -209,8 +210,8 @@ clock-gating plan.
        is high. The capture gate keeps ``capture_q`` alone with ``read_pending_q || !sweep_done``. Groups
        of ten flops or fewer stay on the free tree, and the tree step buffers any gated net left without
        a leaf buffer.
-     - Sign-off clock and electrical checks on C0's layout, C0-against-B0 equivalence of
-       ``bank_controller`` with the shot controller, ``case=workload``
+     - C0 RTL patch (``tag_q`` in the command gate, 13 flops); sign-off clocks and electrical
+       checks on C0 layout 2
    * - R25
      - moderate
      - An induction over matched registers fails on states that reset never reaches. With
@@ -218,14 +219,13 @@ clock-gating plan.
        B0 loads 2 into ``queue_q[5]`` while C0 keeps 1. Every gate whose reason is not its own load
        condition fails in the same way. The DOUT fact cannot be proved on a unit either, because the SRAM
        is a macro compared at its pins.
-     - The proof starts from reset and covers each unit and each pair that shares a reason (shot
-       controller and bank, bank and source select, configuration port with status registers and a
-       group). It is given lemmas that are proved by induction themselves, for example
-       ``!queue_valid_q[i] && !tim_changed_q`` implies ``queue_q[i] == tim_pulse_id_q``,
-       ``!command_changed_q`` implies equal command copies, and ``!test_present`` implies
-       ``lane_address_q == test_pulse_id_q[7:0]``. DOUT holding between reads is an assumption on the
-       SRAM pins, taken from the datasheet's operation table.
-     - C0-against-B0 equivalence of every unit and pair, with every lemma proved
+     - C0 is not proved against B0. C0's netlist is proved equal to C0's RTL, and C0's function against
+       B0 rests on B0's bench passing on C0 in both simulators and on a lockstep simulation, which runs the
+       C0 bench with B0's RTL beside the design and compares every output, every register of the same
+       name and every SRAM word after each clock edge. The lemmas stand in the specification as the
+       facts that the gates' reasons rest on.
+     - ``make c0-lockstep``: 12 of 12 runs, 5,384 signals, no difference; it fails on a capture
+       gate without its sweep term in two runs that the bench alone passes. No proof
    * - R26
      - moderate
      - Without the ``|lane_write_q`` term of ``u_lane_gate`` the lane keeps its last record while the
@@ -233,9 +233,9 @@ clock-gating plan.
        cycles -1 and 0, is still on the lane in close cycle 1, so the clearing write puts it back at
        P[7:0]. Shot P + 2048 has the same address and tag and, lacking its own record from that source,
        scores P's features. No bench run reaches such a shot, so a mutant that drops the term survives.
-     - The planned enable is right. The bench gets a test of this case.
-     - ``test=lane_clear`` in C0's bench patch (the last record that passes for P, then a jump to
-       P + 2048 without it), mutants on C0
+     - The planned enable is right. A copy of C0's RTL without the term fails ``case=absent`` and
+       ``case=config`` of the bench and every run of the lockstep, so no test was added for it.
+     - ``case=absent``, ``case=config``, ``make c0-lockstep`` on the copy without the term
    * - R27
      - minor
      - The crossing bounds take their sources from ``u_rec_fifo*/mem_q*`` and ``u_rbk_fifo/mem_q*``, and
@@ -244,14 +244,17 @@ clock-gating plan.
        flops are timed as synchronous between ``clk`` and ``rx_clk`` and fail.
      - The words keep the register name ``mem_q``, with the array declared in the FIFO and each word
        loaded in its own block under its gate.
-     - Early sign-off run on C0's synthesized netlist (constraints and crossings)
+     - C0 RTL patch (the array keeps the name ``mem_q``); sign-off crossings, constrained and slack checks
+       on C0 layout 2
    * - R28
      - minor
      - The plan keeps the testbench as it is, but B0's bench already has the 12 runs that sign-off
        allows, so a test that C0 needs (R26) cannot be a run of its own.
      - C0 has a bench patch that adds its tests to existing runs, as B0 did with the late race and the
        minimum resets, and keeps all runs within 40 seconds together.
-     - ``make c0-bench``, bench and design checks of sign-off on C0
+     - ``c0/bench.patch`` adds ``bank_reuse`` to the ``reset_core`` run and ``reject_saturation`` to
+       the ``readback_stall`` run, for two mutants that survived B0's bench on C0; ``make c0-bench``, bench
+       and design checks of sign-off on C0
    * - R29
      - minor
      - The power estimate shares each free-tree buffer among the clock pins below it. The 254 spare
@@ -261,4 +264,5 @@ clock-gating plan.
        such leaves take about 2 mW that the estimate leaves out.
      - The estimate counts a leaf for every spare cluster without a free neighbour, and C0's measured
        power by unit is compared with the estimate row by row.
-     - Power table by unit and cell kind from sign-off's power run on C0's layout
+     - ``scripts/power_units.py`` on sign-off's power table of C0 layout 2 against A0's
+       (runs/c0-layout-2.rst)

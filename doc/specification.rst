@@ -1340,8 +1340,11 @@ into the entry while C0 keeps 1, but no such state follows from reset. The facts
   ``read_data_q`` are nonzero only while ``read_done_q`` is high.
 
 B0's testbench already has the twelve runs that sign-off allows, so C0's own tests go into existing
-runs through a bench patch of C0, as B0's did, with all runs kept within 40 seconds together. One of
-them has a record of shot P accepted in close cycle -2 and the test stage empty in close cycles -1 and
-0, and then jumps to P + 2048 without a record from that source. Without the ``|lane_write_q`` term of
-the lane gate the clearing write would put P's record back, and P + 2048 would score P's features. The
-test cases and the reference model stay as they are.
+runs through a bench patch of C0, as B0's did, with all runs kept within 40 seconds together. Two tests
+came from mutants that B0's testbench let through on C0. ``bank_reuse`` (in the ``reset_core`` run)
+sends a shot to every bank, closes it, and then scores a shot at the same address and tag, 2048 pulses on
+or after ``rst_n`` and the sweep, without a record from that source, which must read as missing. It
+fails when one bank's clearing write is lost. ``reject_saturation`` (in the ``readback_stall`` run) runs
+the four ``REJECTED`` counters to 0xFFFF and holds them there. The ``|lane_write_q`` term of the lane gate
+needs no test of its own: without it ``case=absent`` and ``case=config`` fail, and so does every run of
+the lockstep. The test cases and the reference model stay as they are.
