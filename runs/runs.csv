@@ -27,3 +27,5 @@ layout-15,2026-12-25,f92720b,whole sign-off,3,117656,0.041,,0,0.068,0,0,2717750,
 layout-15-b0,2026-12-25,20b0015,whole sign-off,3,117455,0.041,,0,0.068,,0,2717740,SIGNOFF PASS for B0 on layout 15's database; 3 spare gates for change 1 and 1 for change 2; no cell added moved or resized; empty base-layer XOR; proved equal to the patched RTL
 release-1.0-a0,2026-12-25,20b0015,whole sign-off with release bars,3,117656,0.041,,0,0.068,0,0,2717750,SIGNOFF PASS with 30 checks (lock and record included) on the layout of the clean build
 release-1.0-b0,2026-12-25,20b0015,whole sign-off with release bars,3,117455,0.041,,0,0.068,,0,2717740,SIGNOFF PASS with 31 checks (lock frozen goals and record included)
+release-1.0.1-a0,2026-12-25,c25dfa5,whole sign-off with release bars,3,117656,0.041,,0,0.068,0,0,2717750,fresh clone without build/; make signoff PASS with 29 checks then --release PASS with 30 (lock and record included); final DEF equal to release 1.0's
+release-1.0.1-b0,2026-12-25,c25dfa5,whole sign-off with release bars,3,117455,0.041,,0,0.068,,0,2717740,same clone; make signoff-b0 PASS with 30 checks then --release PASS with 31; same four spare gates; bench with the STATUS.LATE tie-break and resets across a late event
