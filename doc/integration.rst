@@ -422,3 +422,37 @@ second, and no cell is added, removed, moved or resized. The XOR of the base lay
 
 B0 keeps the outline, pins, supply straps and clock tree of A0, so the chip's floorplan and grid take
 it unchanged. Its timing views and parasitics replace A0's.
+
+Revision C0
+-----------
+
+C0 is a full-layer revision with B0's behaviour and clock gates in front of most registers (the
+specification, section Revision C0 clock gating). It keeps A0's die, notch, pins and SRAM places
+exactly: ``make c0-checks`` holds C0's abstract to A0's pin by pin, in size, outline, layer and shape,
+and the SRAMs' places to A0's (``scripts/footprint_check.py``). The chip's floorplan and grid therefore
+take C0 unchanged, and ``make handoff`` writes its views into ``build/handoff/c0``.
+
+Its clock tree runs through the gates, so its insertion is longer than A0's, and the chip balances its
+side of each interface against C0's own means. On C0 layout 2 these are, on extracted wires:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 37 37
+
+   * - Clock
+     - Registers
+     - Insertion at slow, min / mean / max
+     - Insertion at fast, min / mean / max
+   * - ``clk``
+     - 20,002
+     - 1.194 / 2.642 / 3.550 ns
+     - 0.591 / 1.273 / 1.633 ns
+   * - ``rx_clk``
+     - 4,145
+     - 1.459 / 1.496 / 1.544 ns
+     - 0.636 / 0.667 / 0.710 ns
+
+The registers behind the ports lie within 0.119 ns of their clock's mean at slow. The SRAM lead is at
+least 1.259 ns to the pin registers and at most 1.541 ns to the capture registers at slow, and at least
+0.495 ns and at most 0.720 ns at fast. C0's timing views and parasitics replace A0's, and its spare map
+is its own (``build/c0/flow/spares.csv``).
