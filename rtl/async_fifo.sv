@@ -1,8 +1,8 @@
 // Asynchronous FIFO with Gray-coded pointers and first-word fall-through.
 // Each side keeps a binary and a Gray pointer, and each Gray pointer reaches the other side through
-// a three-stage synchronizer, one stage more than the carried resets, so that a side is already in
-// reset when a pointer cleared by the other side's reset arrives. Full and empty are registered and
-// sit at 1 while their side is in reset.
+// a three-stage synchronizer. Where a side gets the other domain's reset through a two-stage
+// synchronizer, the extra stage makes sure that it is already in reset when a pointer cleared by that
+// reset arrives. Full and empty are registered and sit at 1 while their side is in reset.
 module async_fifo #(
   parameter int WIDTH = 130,
   parameter int DEPTH = 8
@@ -32,6 +32,9 @@ module async_fifo #(
   logic [POINTER_WIDTH-1:0] rd_ptr_gray_at_wr;
   logic [POINTER_WIDTH-1:0] full_gray;
   logic                     wr_full_q;
+  logic [DEPTH-1:0]         wr_open_q;
+  logic [DEPTH-1:0]         open_after_write;
+  logic [DEPTH-1:0]         open_after_idle;
   logic                     full_after_write;
   logic                     full_after_idle;
   logic                     write;
@@ -58,34 +61,52 @@ module async_fifo #(
   assign full_after_write = wr_ptr_gray_step == full_gray;
   assign full_after_idle = wr_ptr_gray_q == full_gray;
 
+  // Open word, one-hot, empty while full
+  // A word is written only through this register, which a reset clears. The reset of the pointers and
+  // of the full flag reaches their flops at different times, and a select decoded from them could open a
+  // word that the read side has still to take.
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      open_after_write[i] = !full_after_write && wr_ptr_bin_step[ADDR_WIDTH-1:0] == ADDR_WIDTH'(i);
+      open_after_idle[i] = !full_after_idle && wr_ptr_bin_q[ADDR_WIDTH-1:0] == ADDR_WIDTH'(i);
+    end
+  end
+
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
       wr_ptr_bin_q <= '0;
       wr_ptr_gray_q <= '0;
       wr_full_q <= 1'b1;
+      wr_open_q <= '0;
     end else if (write) begin
       wr_ptr_bin_q <= wr_ptr_bin_step;
       wr_ptr_gray_q <= wr_ptr_gray_step;
       wr_full_q <= full_after_write;
+      wr_open_q <= open_after_write;
     end else begin
       wr_full_q <= full_after_idle;
+      wr_open_q <= open_after_idle;
     end
   end
 
   assign wr_full = wr_full_q;
 
   // Storage
-  // The free word at the write pointer takes the input in every cycle in which the FIFO is not full, so
-  // the late write strobe only moves the pointer. The read side takes no word before the pointer has passed it.
-  // The words are cleared only by the read domain's reset, released on the write clock. A reset of the
-  // write domain alone must not change a word that the read side may still take before its carried reset arrives.
+  // The open word takes the input in every cycle, so the late write strobe only moves the pointer. The
+  // read side takes no word before the pointer has passed it. The words are cleared only by the read
+  // domain's reset, released on the write clock, so a reset of the write domain alone changes no word
+  // that the read side may still take.
   always_ff @(posedge wr_clk or negedge mem_rst_n) begin
     if (!mem_rst_n) begin
       for (int i = 0; i < DEPTH; i++) begin
         mem_q[i] <= '0;
       end
-    end else if (!wr_full_q) begin
-      mem_q[wr_ptr_bin_q[ADDR_WIDTH-1:0]] <= wr_data;
+    end else begin
+      for (int i = 0; i < DEPTH; i++) begin
+        if (wr_open_q[i]) begin
+          mem_q[i] <= wr_data;
+        end
+      end
     end
   end
 

@@ -12,7 +12,7 @@ module group_statistics
   input  logic [4:0]        phase,
   input  logic              shot_update,
   input  logic [3:0]        update_shift,
-  input  logic [7:0][15:0]  deviation,
+  input  logic [7:0][14:0]  feature,
   input  logic              host_write,
   input  logic [7:0]        host_offset,
   input  logic [31:0]       host_data,
@@ -36,7 +36,7 @@ module group_statistics
   endfunction
 
   logic [22:0]        mean_selected;
-  logic [15:0]        deviation_selected;
+  logic [14:0]        feature_selected;
   logic [23:0]        mean_difference;
   logic [23:1]        mean_difference_q;
   logic [22:0]        mean_base_q;
@@ -54,17 +54,17 @@ module group_statistics
   // Mean update
   always_comb begin
     mean_selected = mean_q[0];
-    deviation_selected = deviation[0];
+    feature_selected = feature[0];
     for (int i = 1; i < 8; i++) begin
       if (phase == 5'(MEAN_READ_PHASE + i)) begin
         mean_selected = mean_q[i];
-        deviation_selected = deviation[i];
+        feature_selected = feature[i];
       end
     end
   end
 
-  // 256 x - m, taken as 256 d minus the fraction of the mean that d was formed from
-  assign mean_difference = {deviation_selected, 8'h00} - {16'h0, mean_selected[7:0]};
+  // 256 x - m
+  assign mean_difference = {1'b0, feature_selected, 8'h00} - {1'b0, mean_selected};
 
   // Bit 0 of the difference equals bit 0 of the mean, so only bits 23 to 1 are registered.
   always_ff @(posedge datapath_clk or negedge rst_n) begin

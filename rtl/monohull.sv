@@ -56,11 +56,12 @@ module monohull
   logic                             receiver_reset_at_core;
   logic                             core_rst_at_receiver_n;
   logic                             receiver_rst_at_core_n;
-  logic                             receiver_side_rst_n;
-  logic                             core_side_rst_n;
+  logic                             record_read_rst_n;
+  logic                             readback_read_rst_n;
+  logic                             record_write_rst_n;
+  logic                             readback_write_rst_n;
   logic                             record_mem_rst_n;
   logic                             readback_mem_rst_n;
-  logic                             core_hold;
 
   logic [INPUTS-1:0]                record_wr_en;
   logic [ENTRY_WIDTH-1:0]           record_wr_data [INPUTS];
@@ -144,7 +145,8 @@ module monohull
 
   // Carried resets
   // Each pin level is synchronized into the other domain, so the carried reset both asserts and
-  // releases on that domain's edges.
+  // releases on that domain's edges. Only the FIFO sides whose own domain goes on through the other
+  // reset use them: the record FIFOs' read sides and the readback FIFO's read side.
   synchronizer u_rst_carry (
     .clk(rx_clk),
     .rst_n(receiver_rst_n),
@@ -162,16 +164,34 @@ module monohull
   assign core_rst_at_receiver_n = test_mode ? rst_n : core_reset_at_receiver;
   assign receiver_rst_at_core_n = test_mode ? rx_rst_n : receiver_reset_at_core;
 
-  // FIFO side resets
+  // Read side resets
   // Both inputs of each AND are registers of one clock, and the carried reset's synchronizer is held by
   // the own reset, so the two never change in opposite directions at one edge and the AND cannot glitch.
-  assign receiver_side_rst_n = receiver_rst_n && core_rst_at_receiver_n;
-  assign core_side_rst_n = core_rst_n && receiver_rst_at_core_n;
-  assign core_hold = !core_rst_at_receiver_n;
+  assign record_read_rst_n = core_rst_n && receiver_rst_at_core_n;
+  assign readback_read_rst_n = receiver_rst_n && core_rst_at_receiver_n;
+
+  // Write side resets
+  // The write sides stop at once when either pin falls, so that no input takes a beat and no answer is
+  // queued while the other side is in reset. The framing of each input shares this reset.
+  reset_synchronizer u_rec_write_rst_sync (
+    .clk(rx_clk),
+    .rst_n(rst_n && rx_rst_n),
+    .test_mode(test_mode),
+    .rst_n_out(record_write_rst_n)
+  );
+
+  reset_synchronizer u_rbk_write_rst_sync (
+    .clk(clk),
+    .rst_n(rst_n && rx_rst_n),
+    .test_mode(test_mode),
+    .rst_n_out(readback_write_rst_n)
+  );
 
   // FIFO storage resets
   // The storage is cleared by the read domain's reset, which asserts at once and is released on the
   // write clock. Only the read side looks at the storage, and it is in reset from the same pin.
+  // record_mem_rst_n also stops the readback output from sending the answers that were queued before
+  // a core reset.
   reset_synchronizer u_rec_mem_rst_sync (
     .clk(rx_clk),
     .rst_n(rst_n),
@@ -192,7 +212,7 @@ module monohull
   ) u_ingress0 (
     .rx_clk(rx_clk),
     .rx_rst_n(receiver_rst_n),
-    .hold(core_hold),
+    .side_rst_n(record_write_rst_n),
     .tdata(rec0_tdata),
     .tvalid(rec0_tvalid),
     .tlast(rec0_tlast),
@@ -207,13 +227,13 @@ module monohull
     .DEPTH(FIFO_DEPTH)
   ) u_rec_fifo0 (
     .wr_clk(rx_clk),
-    .wr_rst_n(receiver_side_rst_n),
+    .wr_rst_n(record_write_rst_n),
     .mem_rst_n(record_mem_rst_n),
     .wr_en(record_wr_en[0]),
     .wr_data(record_wr_data[0]),
     .wr_full(record_full[0]),
     .rd_clk(clk),
-    .rd_rst_n(core_side_rst_n),
+    .rd_rst_n(record_read_rst_n),
     .rd_en(record_pop[0]),
     .rd_data(record_data[0*ENTRY_WIDTH +: ENTRY_WIDTH]),
     .rd_empty(record_empty[0])
@@ -223,7 +243,7 @@ module monohull
   record_ingress u_ingress1 (
     .rx_clk(rx_clk),
     .rx_rst_n(receiver_rst_n),
-    .hold(core_hold),
+    .side_rst_n(record_write_rst_n),
     .tdata(rec1_tdata),
     .tvalid(rec1_tvalid),
     .tlast(rec1_tlast),
@@ -238,13 +258,13 @@ module monohull
     .DEPTH(FIFO_DEPTH)
   ) u_rec_fifo1 (
     .wr_clk(rx_clk),
-    .wr_rst_n(receiver_side_rst_n),
+    .wr_rst_n(record_write_rst_n),
     .mem_rst_n(record_mem_rst_n),
     .wr_en(record_wr_en[1]),
     .wr_data(record_wr_data[1]),
     .wr_full(record_full[1]),
     .rd_clk(clk),
-    .rd_rst_n(core_side_rst_n),
+    .rd_rst_n(record_read_rst_n),
     .rd_en(record_pop[1]),
     .rd_data(record_data[1*ENTRY_WIDTH +: ENTRY_WIDTH]),
     .rd_empty(record_empty[1])
@@ -254,7 +274,7 @@ module monohull
   record_ingress u_ingress2 (
     .rx_clk(rx_clk),
     .rx_rst_n(receiver_rst_n),
-    .hold(core_hold),
+    .side_rst_n(record_write_rst_n),
     .tdata(rec2_tdata),
     .tvalid(rec2_tvalid),
     .tlast(rec2_tlast),
@@ -269,13 +289,13 @@ module monohull
     .DEPTH(FIFO_DEPTH)
   ) u_rec_fifo2 (
     .wr_clk(rx_clk),
-    .wr_rst_n(receiver_side_rst_n),
+    .wr_rst_n(record_write_rst_n),
     .mem_rst_n(record_mem_rst_n),
     .wr_en(record_wr_en[2]),
     .wr_data(record_wr_data[2]),
     .wr_full(record_full[2]),
     .rd_clk(clk),
-    .rd_rst_n(core_side_rst_n),
+    .rd_rst_n(record_read_rst_n),
     .rd_en(record_pop[2]),
     .rd_data(record_data[2*ENTRY_WIDTH +: ENTRY_WIDTH]),
     .rd_empty(record_empty[2])
@@ -285,7 +305,7 @@ module monohull
   record_ingress u_ingress3 (
     .rx_clk(rx_clk),
     .rx_rst_n(receiver_rst_n),
-    .hold(core_hold),
+    .side_rst_n(record_write_rst_n),
     .tdata(rec3_tdata),
     .tvalid(rec3_tvalid),
     .tlast(rec3_tlast),
@@ -300,13 +320,13 @@ module monohull
     .DEPTH(FIFO_DEPTH)
   ) u_rec_fifo3 (
     .wr_clk(rx_clk),
-    .wr_rst_n(receiver_side_rst_n),
+    .wr_rst_n(record_write_rst_n),
     .mem_rst_n(record_mem_rst_n),
     .wr_en(record_wr_en[3]),
     .wr_data(record_wr_data[3]),
     .wr_full(record_full[3]),
     .rd_clk(clk),
-    .rd_rst_n(core_side_rst_n),
+    .rd_rst_n(record_read_rst_n),
     .rd_en(record_pop[3]),
     .rd_data(record_data[3*ENTRY_WIDTH +: ENTRY_WIDTH]),
     .rd_empty(record_empty[3])
@@ -453,13 +473,13 @@ module monohull
     .DEPTH(FIFO_DEPTH)
   ) u_rbk_fifo (
     .wr_clk(clk),
-    .wr_rst_n(core_side_rst_n),
+    .wr_rst_n(readback_write_rst_n),
     .mem_rst_n(readback_mem_rst_n),
     .wr_en(answer_wr_en),
     .wr_data(answer_wr_data),
     .wr_full(answer_full),
     .rd_clk(rx_clk),
-    .rd_rst_n(receiver_side_rst_n),
+    .rd_rst_n(readback_read_rst_n),
     .rd_en(answer_rd_en),
     .rd_data(answer_rd_data),
     .rd_empty(answer_empty)
@@ -468,6 +488,7 @@ module monohull
   readback_egress u_egress (
     .rx_clk(rx_clk),
     .rx_rst_n(receiver_rst_n),
+    .core_rst_n(record_mem_rst_n),
     .fifo_rd_data(answer_rd_data),
     .fifo_rd_empty(answer_empty),
     .fifo_rd_en(answer_rd_en),

@@ -2,7 +2,8 @@
 // The header beat is checked for its type and length and held until the packet's last beat, which
 // writes the whole packet as one entry. A rejected packet writes one rejected entry on the beat that
 // shows the fault, and its beats are then taken and discarded up to and including the next tlast.
-// While hold is high no beat is taken, and a packet that was half taken is discarded in the same way.
+// The framing shares its reset with the FIFO's write side. A packet that was half taken when that reset
+// came is discarded in the same way after it.
 module record_ingress
   import monohull_pkg::*;
 #(
@@ -10,7 +11,7 @@ module record_ingress
 ) (
   input  logic                   rx_clk,
   input  logic                   rx_rst_n,
-  input  logic                   hold,
+  input  logic                   side_rst_n,
   input  logic [63:0]            tdata,
   input  logic                   tvalid,
   input  logic                   tlast,
@@ -27,7 +28,9 @@ module record_ingress
   } frame_state_t;
 
   frame_state_t state_q;
+  frame_state_t state;
   frame_state_t state_next;
+  logic         packet_open_q;
   logic [63:0]  header_q;
   logic [1:0]   kind_q;
   logic         beat;
@@ -42,8 +45,25 @@ module record_ingress
   logic [63:0]  entry_value;
 
   // Beat handshake
-  assign tready = !hold && !fifo_full;
+  // The full flag sits at 1 while the FIFO's write side is in reset, so tready falls as soon as either
+  // reset asserts.
+  assign tready = !fifo_full;
   assign beat = tvalid && tready;
+
+  // Packet tracker
+  // It follows the source's packets through a reset of the framing alone, so that the rest of a packet
+  // that was half taken is discarded. Only rx_rst_n clears it. It is the one register here that sees
+  // tready fall between two edges, and nothing reads it before the framing leaves reset, at least four
+  // rx_clk edges later.
+  always_ff @(posedge rx_clk or negedge rx_rst_n) begin
+    if (!rx_rst_n) begin
+      packet_open_q <= 1'b0;
+    end else if (beat) begin
+      packet_open_q <= !tlast;
+    end
+  end
+
+  assign state = state_q == EXPECT_HEADER && packet_open_q ? DISCARD : state_q;
 
   // Header decode
   assign header_type = tdata[63:60];
@@ -56,12 +76,8 @@ module record_ingress
     state_next = state_q;
     write_entry = 1'b0;
     reject_entry = 1'b0;
-    if (hold) begin
-      if (state_q == EXPECT_SECOND) begin
-        state_next = DISCARD;
-      end
-    end else if (beat) begin
-      case (state_q)
+    if (beat) begin
+      case (state)
         EXPECT_HEADER: begin
           if (two_beat_type && !tlast) begin
             state_next = EXPECT_SECOND;
@@ -90,8 +106,8 @@ module record_ingress
     end
   end
 
-  always_ff @(posedge rx_clk or negedge rx_rst_n) begin
-    if (!rx_rst_n) begin
+  always_ff @(posedge rx_clk or negedge side_rst_n) begin
+    if (!side_rst_n) begin
       state_q <= EXPECT_HEADER;
     end else begin
       state_q <= state_next;
@@ -99,11 +115,11 @@ module record_ingress
   end
 
   // Header register
-  always_ff @(posedge rx_clk or negedge rx_rst_n) begin
-    if (!rx_rst_n) begin
+  always_ff @(posedge rx_clk or negedge side_rst_n) begin
+    if (!side_rst_n) begin
       header_q <= '0;
       kind_q <= KIND_RECORD;
-    end else if (beat && state_q == EXPECT_HEADER) begin
+    end else if (beat && state == EXPECT_HEADER) begin
       header_q <= tdata;
       kind_q <= two_beat_kind;
     end
@@ -112,9 +128,9 @@ module record_ingress
   // Entry
   // Every entry carries its packet's header as received, a rejected one too. Only the kind depends on
   // the header decode, so the late decode of an input beat does not steer the wide fields.
-  assign entry_kind = reject_entry ? KIND_REJECTED : (state_q == EXPECT_HEADER ? KIND_READ : kind_q);
-  assign entry_header = state_q == EXPECT_HEADER ? tdata : header_q;
-  assign entry_value = state_q == EXPECT_SECOND && tlast ? tdata : 64'h0;
+  assign entry_kind = reject_entry ? KIND_REJECTED : (state == EXPECT_HEADER ? KIND_READ : kind_q);
+  assign entry_header = state == EXPECT_HEADER ? tdata : header_q;
+  assign entry_value = state == EXPECT_SECOND && tlast ? tdata : 64'h0;
   assign fifo_wr_data = {entry_kind, entry_header, entry_value};
 
   assign fifo_wr_en = write_entry || reject_entry;

@@ -63,6 +63,7 @@ module veto_group
   logic              datapath_enable;
   logic              datapath_clk;
   logic [7:0][15:0]  deviation_q;
+  logic [7:0][14:0]  feature_q;
   logic [3:0][31:0]  lane_product;
   logic [3:0][31:0]  covariance_next;
   logic [3:0][35:0]  covariance_write;
@@ -219,6 +220,20 @@ module veto_group
     end
   end
 
+  // Features for the mean update
+  // The update forms 256 x - m from the mean as it stands when it is read, which a host write may have
+  // changed since the deviations were formed, so the features are kept as well.
+  always_ff @(posedge datapath_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      feature_q <= '0;
+    end else if (src_valid) begin
+      for (int i = 0; i < 4; i++) begin
+        feature_q[i] <= src_a_features[15*i +: 15];
+        feature_q[i+4] <= src_b_features[15*i +: 15];
+      end
+    end
+  end
+
   // Statistics
   group_statistics u_statistics (
     .clk(clk),
@@ -228,7 +243,7 @@ module veto_group
     .phase(phase_q),
     .shot_update(shot_update_q),
     .update_shift(update_shift_q),
-    .deviation(deviation_q),
+    .feature(feature_q),
     .host_write(bus_write_q),
     .host_offset(bus_offset_q),
     .host_data(bus_data_q[31:0]),
