@@ -44,13 +44,13 @@ reason = "FIFO words are read only after the synchronized write pointer covers t
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_rst_sync.stage_q", "u_rec_mem_rst_sync.stage_q", "u_rst_carry.stage_q"]
+to = ["u_rst_sync.stage_q", "u_rec_mem_rst_sync.stage_q", "u_rst_carry.stage_q", "u_rec_write_rst_sync.stage_q", "u_rbk_write_rst_sync.stage_q"]
 reason = "the core reset pin asserts at once and is released through a synchronizer in each domain that it clears"
 
 [[crossing]]
 scheme = "reset"
 from = ["rx_rst_n"]
-to = ["u_rx_rst_sync.stage_q", "u_rbk_mem_rst_sync.stage_q", "u_rx_rst_carry.stage_q"]
+to = ["u_rx_rst_sync.stage_q", "u_rbk_mem_rst_sync.stage_q", "u_rx_rst_carry.stage_q", "u_rec_write_rst_sync.stage_q", "u_rbk_write_rst_sync.stage_q"]
 reason = "the receiver reset pin asserts at once and is released through a synchronizer in each domain that it clears"
 
 # The kit's extra rules are left out above 10,000 cells, as at a release.
