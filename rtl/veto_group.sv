@@ -62,6 +62,7 @@ module veto_group
   logic [3:0]        update_shift_q;
   logic              datapath_enable;
   logic              datapath_clk;
+  logic              feature_clk;
   logic [7:0][15:0]  deviation_q;
   logic [7:0][14:0]  feature_q;
   logic [3:0][31:0]  lane_product;
@@ -223,10 +224,17 @@ module veto_group
   // Features for the mean update
   // The update forms 256 x - m from the mean as it stands when it is read, which a host write may have
   // changed since the deviations were formed, so the features are kept as well.
-  always_ff @(posedge datapath_clk or negedge rst_n) begin
+  clock_gate u_feature_gate (
+    .clk(clk),
+    .enable(src_valid && enable_effect),
+    .test_enable(scan_en),
+    .gclk(feature_clk)
+  );
+
+  always_ff @(posedge feature_clk or negedge rst_n) begin
     if (!rst_n) begin
       feature_q <= '0;
-    end else if (src_valid) begin
+    end else begin
       for (int i = 0; i < 4; i++) begin
         feature_q[i] <= src_a_features[15*i +: 15];
         feature_q[i+4] <= src_b_features[15*i +: 15];
