@@ -184,7 +184,8 @@ counter starts at 0 with ``src_valid``.
      - Two sources registered at each group, ``src_valid`` high (phase 0)
    * - 9
      - 6
-     - Features in the deviation register, d = x - floor(m / 256) formed (phase 1)
+     - Features in the deviation register, d = x - floor(m / 256) formed (phase 1). The features are
+       also kept, for the mean update
    * - 10 to 29
      - 7 to 26
      - Phases 2 to 21. Operand selection, the 36 products L(i,j) d\ :sub:`i`, y = L\ :sup:`T` d
@@ -333,15 +334,49 @@ changing, and a storage word has settled long before the pointer that covers it 
 stages.
 
 Each reset asserts asynchronously and is released through a two-stage reset synchronizer in its own
-domain (``u_rst_sync`` for ``rst_n``, ``u_rx_rst_sync`` for ``rx_rst_n``). Each reset is also carried
-into the other domain, where a two-stage synchronizer asserts and releases it on that domain's clock
-edges, so that no register changes between the edges of its own clock. Every FIFO side is reset by its
-own domain's reset together with the reset carried from the other side. The pointers cross through one
-stage more than the carried reset, so a side is already in reset when the cleared pointer of the other
-side arrives, and both sides leave reset with equal pointers. ``record_ingress`` holds ``recN_tready``
-low while the carried core reset is asserted, and the FIFO's write side shows full while it is in
-reset, so no input accepts a transfer while either side of its FIFO is in reset. ``readback_egress`` is
-reset only by ``rx_rst_n``, so an answer that is being sent finishes. What each reset alone does, and
+domain (``u_rst_sync`` for ``rst_n``, ``u_rx_rst_sync`` for ``rx_rst_n``). A FIFO side that either pin
+stops must stop at once, so that no transfer is made against the other side while that side is in
+reset. Where the side's own domain goes on, though, its logic must not sample a signal that the other
+domain's reset changes between two of its edges. The sides are reset as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Side
+     - Reset
+     - Why
+   * - Record FIFOs' write sides and ``record_ingress``
+     - ``u_rec_write_rst_sync``, on ``rx_clk``, cleared at once by either pin
+     - The full flag sits at 1 in reset and ``recN_tready`` is its inverse, so no input takes a beat
+       while either side of its FIFO is in reset. Nothing that goes on reads these registers
+   * - Readback FIFO's write side
+     - ``u_rbk_write_rst_sync``, on ``clk``, cleared at once by either pin
+     - An answer made while ``rx_rst_n`` is low finds the FIFO full and is counted in ``READ_DROPS``
+       through the counters' event register
+   * - Record FIFOs' read sides
+     - ``core_rst_n`` and ``rx_rst_n`` carried into ``clk`` by ``u_rx_rst_carry``
+     - The core goes on through ``rx_rst_n`` and reads the FIFO flags, so the carried reset asserts and
+       releases on ``clk`` edges. For up to three edges the core can still take whole records that were
+       written before ``rx_rst_n`` fell
+   * - Readback FIFO's read side
+     - ``receiver_rst_n`` and ``rst_n`` carried into ``rx_clk`` by ``u_rst_carry``
+     - ``readback_egress`` goes on through ``rst_n``. It drops the answers that this side still shows in
+       the first edges, because it loads ``rbk_tvalid`` from the core reset that asserts at once on
+       ``rx_clk`` (``u_rec_mem_rst_sync``)
+
+The pointers cross through one stage more than a carried reset, so a side that gets the other's reset
+through two stages is already in reset when the cleared pointer arrives, and both sides leave reset
+with equal pointers. A word is written only through the one-hot register ``wr_open_q``, which a reset
+can only clear, so a write-side reset opens no word even where it reaches the pointer flops before the
+full flag. Three single-bit registers outside a reset see it change between their edges:
+``tvalid_q`` in ``readback_egress``, the packet tracker ``packet_open_q`` in each ``record_ingress``,
+which keeps the rest of a half-taken packet discarded after a core reset, and the ``READ_DROPS`` bit of
+the counters' event register. Each takes one bit, so no word can be mixed, and each has at least the
+rest of its clock period to settle before anything reads it. A source that offers a beat at the edge
+at which ``rst_n`` falls can see ``recN_tready`` change at that edge, which the requirement that no
+port accepts a transfer in reset cannot avoid. ``readback_egress`` is reset only by ``rx_rst_n``, so an
+answer that is being sent finishes. What each reset alone does, and
 its minimum length, are given in the interface specification, section Resets.
 
 The released reset must reach every register within one period, since recovery is timed like setup.
@@ -961,7 +996,7 @@ The veto groups' 165 gates stay as in A0.
      - ``mem_q[i]``
      - 114, 118 in record FIFO 0, 128 in the readback FIFO
      - 40
-     - ``!wr_full_q && wr_ptr_bin_q[2:0] == i``
+     - ``wr_open_q[i]``
      - The word's own load condition, on its write clock (``rx_clk`` for the record FIFOs)
    * - ``shot_controller``, ``g_entry[i].u_gate``
      - ``queue_q[i]``
@@ -1200,14 +1235,13 @@ for a gate. The minimum reset lengths stay as the interface specification gives 
        open in the first cycle in which the shot controller's command registers hold a sweep command,
        and the record and readback words when their write side first shows not full
    * - ``rx_rst_n`` alone
-     - The record FIFOs' write sides and, carried into ``clk``, the readback FIFO's write side show full,
-       which closes their word gates. ``readback_mem_rst_n`` clears the readback words, and the record
-       words keep their contents as in B0. The other ``clk`` gates run on
+     - Every FIFO write side is in reset and its ``wr_open_q`` is clear, which closes the word gates.
+       ``readback_mem_rst_n`` clears the readback words, and the record words keep their contents as in
+       B0. The other ``clk`` gates run on
    * - Carried resets
-     - After ``rst_n`` falls, a record FIFO's write side can take beats for up to three ``rx_clk``
-       edges with its word gate open, while ``record_mem_rst_n`` already holds the words cleared. The
-       readback FIFO's write side does the same for two ``clk`` edges after ``rx_rst_n`` falls, against
-       ``readback_mem_rst_n``. Those entries are lost, as in B0
+     - The write sides stop at once when either pin falls, as in B0, and their word gates close with
+       ``wr_open_q``. The read sides that get the other domain's reset through a synchronizer behave as
+       in B0
    * - Shift mode (``scan_en`` and ``test_mode`` at 1)
      - ``SCE`` opens every gate, so every flop shifts on both clocks, and the reset synchronizers pass
        the pins
