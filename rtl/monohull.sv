@@ -172,8 +172,12 @@ module monohull
 
   // Write side resets
   // The write sides stop at once when either pin falls, so that no input takes a beat and no answer is
-  // queued while the other side is in reset. The framing of each input shares this reset.
-  reset_synchronizer u_rec_write_rst_sync (
+  // queued while the other side is in reset. The framing of each input shares this reset. Its four
+  // stages hold the inputs until a record FIFO's read side has left reset, which after rst_n takes up to
+  // five clk edges through u_rst_sync and u_rx_rst_carry.
+  reset_synchronizer #(
+    .STAGES(4)
+  ) u_rec_write_rst_sync (
     .clk(rx_clk),
     .rst_n(rst_n && rx_rst_n),
     .test_mode(test_mode),
