@@ -103,8 +103,9 @@ LAYOUT_SDC ?= $(FUNC_SDC)
 OPENROAD ?= openroad
 # SEED=N places with placer seed N (1 when unset); give such a run a LAYOUT_DIR of its own.
 SEED ?=
-# OUTLINE=WIDTH,HEIGHT keeps a die of that size in um instead of sizing it from the netlist.
-OUTLINE ?=
+# OUTLINE=WIDTH,HEIGHT keeps a die of that size in um instead of sizing it from the netlist (empty sizes
+# it). A0 keeps the die sized at RTL freeze, which the chip's floorplan and revisions B0 and C0 share.
+OUTLINE ?= 3238.08,2646.00
 # SETUP_MARGIN=NS is the routed setup touch-up's aim past zero (0.1 ns when unset).
 SETUP_MARGIN ?=
 # Open items of the project's own checks, by key
