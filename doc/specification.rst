@@ -347,13 +347,17 @@ domain's reset changes between two of its edges. The sides are reset as follows.
      - Reset
      - Why
    * - Record FIFOs' write sides and ``record_ingress``
-     - ``u_rec_write_rst_sync``, on ``rx_clk``, cleared at once by either pin
+     - ``u_rec_write_rst_sync``, on ``rx_clk``, cleared at once by either pin and released after four
+       edges
      - The full flag sits at 1 in reset and ``recN_tready`` is its inverse, so no input takes a beat
-       while either side of its FIFO is in reset. Nothing that goes on reads these registers
+       while either side of its FIFO is in reset. The four stages cover the read side's release after
+       ``rst_n``, which takes up to five ``clk`` edges. Nothing that goes on reads these registers
    * - Readback FIFO's write side
      - ``u_rbk_write_rst_sync``, on ``clk``, cleared at once by either pin
      - An answer made while ``rx_rst_n`` is low finds the FIFO full and is counted in ``READ_DROPS``
-       through the counters' event register
+       through the counters' event register. After ``rx_rst_n`` this side can leave reset a few edges
+       before the read side, and an answer queued then waits in the FIFO until the read side has taken
+       the pointer
    * - Record FIFOs' read sides
      - ``core_rst_n`` and ``rx_rst_n`` carried into ``clk`` by ``u_rx_rst_carry``
      - The core goes on through ``rx_rst_n`` and reads the FIFO flags, so the carried reset asserts and
