@@ -112,11 +112,11 @@ beat of a packet and low on the others. The second beat of a record holds four 1
 feature 0 in ``[14:0]``, feature 1 in ``[29:15]``, feature 2 in ``[44:30]`` and feature 3 in
 ``[59:45]``. Bits ``[63:60]`` are ignored.
 
-A packet is rejected, and counted in ``REJECTED_N`` of its input, when its type is unknown, when its
-length is wrong (``tlast`` on the header of a two-beat type, or no ``tlast`` on the beat where the packet
-must end), or when a register write or read arrives on inputs 1 to 3. The beats of a rejected packet are
-taken and discarded up to and including the next beat with ``tlast``. Configuration packets are
-accepted on input 0 only.
+A packet is rejected, and counted in ``REJECTED_N`` of its input, when its type is unknown or is a read
+answer (4), when its length is wrong (``tlast`` on the header of a two-beat type, or no ``tlast`` on the
+beat where the packet must end), or when a register write or read arrives on inputs 1 to 3. The beats
+of a rejected packet are taken and discarded up to and including the next beat with ``tlast``.
+Configuration packets are accepted on input 0 only.
 
 Every packet crosses from ``rx_clk`` to ``clk`` whole, as one FIFO entry, so no packet is ever split or
 joined with another one. Each input holds at least eight packets before ``recN_tready`` falls.
@@ -150,17 +150,21 @@ is taken in exactly one of these ways:
 
 A shot stays open until its close is decided, also while it waits for a close slot, and the oldest open
 shot is the oldest one whose close has not yet read the banks. Records are held, never dropped, from
-reset until the bank sweep has ended and the first shot has been announced. A held record stalls its own input only, and the register writes and reads behind it on input 0 wait
-with it. A record for a shot that fell due during the sweep is tested when that shot closes, and is
-counted as late. Whether a record that reaches the crossbar within 3 cycles of its shot's announcement
-is tested against the new or the previous last announced pulse ID is free. Records of one link are expected in pulse order,
-so a held record never delays a record that must be in time for an earlier shot.
+reset until the bank sweep has ended and the first shot has been announced. A held record stalls its
+own input only, and the register writes and reads behind it on input 0 wait with it. When shots fell
+due during the sweep, the records held for the first of them are tested after its close is decided and
+are counted as late, and those for the later ones are tested while those shots wait for their close
+slot. Whether a record that reaches the crossbar within 3 cycles of its shot's announcement is tested
+against the new or the previous last announced pulse ID is free. Records of one link are expected in
+pulse order, so a held record never delays a record that must be in time for an earlier shot.
 
 A record and the close of its shot can meet. The test is made after arbitration, a fixed number of
 cycles before the bank write, and the close is decided early enough that every record that passes the
 test is written before the close reads the bank. So every record is either used by its shot or counted
-as late, never both and never neither. The late event is the signal ``record_late`` of the write
-crossbar.
+as late, never both and never neither. A record on an input with nothing ahead of it is tested within
+7 ``clk`` cycles of the ``rx_clk`` edge that takes its last beat, one cycle later for each packet of
+another input served first and 3 cycles later for each retry at a close, of which there is at most one
+per close. The late event is the signal ``record_late`` of the write crossbar.
 
 Shots
 -----
@@ -181,16 +185,18 @@ Each announced pulse ID is queued as an open shot. The queue holds 32 shots.
      - Ignored and counted in ``TIMING_ORDER``, whether the queue is full or not
    * - Queue full
      - Ignored and counted in ``TIMING_OVERRUN``. That shot gets no veto word. Whether an announcement
-       in the cycle of a close finds the entry that the close frees is free
+       in the cycle of a close (29 cycles before the closing shot's veto word) finds the entry that the
+       close frees is free
 
 An ignored announcement does not change the last announced pulse ID.
 
 The oldest open shot P falls due when the last announced pulse ID is at least P + ``DEADLINE``. A shot
 that falls due closes at once, unless the previous close is less than 32 cycles old or the bank sweep
-after reset has not ended. Closes are therefore at least 32 cycles apart. Several shots that fall due
-together, after a jump in pulse ID or a change of ``DEADLINE``, close 32 cycles apart in pulse order, so
-the k-th of them (k = 0, 1, ...) closes 32 k cycles after the first. With one announcement every 32
-cycles or slower no close waits.
+after reset has not ended. Closes are therefore at least 32 cycles apart. The due test is made in every
+cycle, so a waiting shot stays open when ``DEADLINE`` is raised past it, unless its close has been
+decided. Several shots that fall due together, after a jump in pulse ID or a change of ``DEADLINE``,
+close 32 cycles apart in pulse order, so the k-th of them (k = 0, 1, ...) closes 32 k cycles after the
+first. With one announcement every 32 cycles or slower no close waits.
 
 The close of a shot reads the entry of every source, scores the shot in every enabled group and clears
 the entries. The veto word of the shot leaves ``VETO_LATENCY`` cycles after the ``tim_valid`` cycle that
@@ -261,8 +267,8 @@ bit of ``STATUS.OVERFLOW`` when both sources are present, whether the group is f
 revision A0 it does not change the veto. In revision B0 it vetoes the shot in its own group, so a sum
 of squares that wraps to a small score cannot pass, and the other groups' bits do not change.
 
-After the score, and only when both sources are present and the group's freeze is off, the statistics
-take the shot:
+After the score, and only when the group is enabled, both sources are present and the group's freeze
+is off, the statistics take the shot:
 
 .. list-table::
    :header-rows: 1
@@ -301,10 +307,12 @@ Registers
 ---------
 
 Registers are written and read with configuration packets on input 0. A write of a 64-bit value takes
-effect within 8 cycles of reaching the head of the input FIFO on the clk side. Bits beyond a register's
-fields are ignored on write and read as zero. Writes to read-only registers and fields are ignored. A read of an unmapped address answers 0, and a write to it is
-ignored. A write never stalls input 0. A read whose answer finds the readback queue full is dropped
-and counted in ``READ_DROPS``, so input 0 is never held back by the readback output.
+effect within 8 cycles of reaching the head of the input FIFO on the clk side. Configuration packets act
+in the order in which input 0 takes them, so a read that follows a write sees that write. Bits beyond a
+register's fields are ignored on write and read as zero. Writes to read-only registers and fields are
+ignored. A read of an unmapped address answers 0, and a write to it is ignored. A write never stalls
+input 0. A read whose answer finds the readback queue full is dropped and counted in ``READ_DROPS``,
+so input 0 is never held back by the readback output.
 
 Global registers:
 
@@ -452,9 +460,10 @@ cleared by the reset of the domain that reads them, because only that domain use
    * - ``rst_n`` alone
      - Every clk register returns to its reset value: queue empty, registers at reset, statistics zero,
        counters zero. All five FIFOs are emptied on both sides. A packet that an input had half taken
-       is discarded up to its ``tlast``. A readback answer that ``rbk`` is sending finishes. After the
-       release the banks are swept, which takes 256 cycles, and records are held until the sweep has
-       ended and a shot has been announced
+       is discarded up to its ``tlast``. A readback answer that ``rbk`` is sending finishes. The banks
+       are then swept for 256 cycles from the first ``clk`` edge that takes ``tim_valid``, and a shot
+       that fell due in the meantime gets its veto word 287 cycles after that edge. Records are held
+       until the sweep has ended and a shot has been announced
    * - ``rx_rst_n`` alone
      - Every rx_clk register returns to reset: every input starts at a header beat, and ``rbk_tvalid``
        falls. All five FIFOs are emptied on both sides, so queued readback answers are lost. The clk
@@ -469,8 +478,8 @@ carried reset arrives, and beats taken then are discarded with the FIFO. ``rbk_t
 ``rx_rst_n``. ``tim_valid`` is taken from the third rising edge of ``clk`` after ``rst_n`` rises, when the clk
 domain has left reset, and ignored before. The record sources share ``rx_rst_n`` and start with a header beat after it.
 
-The minimum length of either reset is 32 ns, four ``rx_clk`` periods and more than five ``clk`` periods.
-That is enough for both two-stage synchronizers of a carried reset to see it. A shorter pulse can leave
-one domain out of reset.
+The minimum length of either reset is 32 ns at the rated clocks. Where a clock runs slower, the minimum
+is the longest of 32 ns, four ``rx_clk`` periods and five ``clk`` periods. That is enough for both
+two-stage synchronizers of a carried reset to see it. A shorter pulse can leave one domain out of reset.
 
 In ``test_mode`` both reset synchronizers pass the pin, so scan shift and capture see the reset at once.
