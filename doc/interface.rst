@@ -445,11 +445,13 @@ Resets
 ------
 
 Each reset asserts asynchronously and is released through a two-stage reset synchronizer in its own
-domain. Each reset is also carried into the other domain, where it is synchronized on both edges, so
-no logic that the other domain reads changes between the edges of that domain's clock. The FIFO
-pointers cross through three synchronizer stages, one more than the carried resets, so a side is
-already in reset when a cleared pointer from the other side arrives. The storage words of a FIFO are
-cleared by the reset of the domain that reads them, because only that domain uses them.
+domain. Either pin also stops the write side of every FIFO at once, in both domains, so no input takes
+a beat and no answer is queued while either reset is asserted. The read sides get the other domain's
+reset through a two-stage synchronizer on their own clock, because the logic behind them goes on
+through that reset and must see their flags change only on its own edges. The FIFO pointers cross
+through three synchronizer stages, one more than those carried resets, so a read side is already in
+reset when a cleared pointer from the other side arrives. The storage words of a FIFO are cleared by
+the reset of the domain that reads them, because only that domain uses them.
 
 .. list-table::
    :header-rows: 1
@@ -460,22 +462,30 @@ cleared by the reset of the domain that reads them, because only that domain use
    * - ``rst_n`` alone
      - Every clk register returns to its reset value: queue empty, registers at reset, statistics zero,
        counters zero. All five FIFOs are emptied on both sides. A packet that an input had half taken
-       is discarded up to its ``tlast``. A readback answer that ``rbk`` is sending finishes. The banks
+       is discarded up to its ``tlast``. A readback answer that ``rbk`` is sending finishes, and no answer
+       that was queued before the reset is sent. The banks
        are then swept for 256 cycles from the first ``clk`` edge that takes ``tim_valid``, and a shot
        that fell due in the meantime gets its veto word 287 cycles after that edge. Records are held
        until the sweep has ended and a shot has been announced
    * - ``rx_rst_n`` alone
      - Every rx_clk register returns to reset: every input starts at a header beat, and ``rbk_tvalid``
-       falls. All five FIFOs are emptied on both sides, so queued readback answers are lost. The clk
-       domain keeps its shots, registers and statistics. A read answered during the reset is dropped and
-       counted in ``READ_DROPS``
+       falls. All five FIFOs are emptied, so queued readback answers are lost. In the first three
+       ``clk`` edges of the reset the clk side can still take records and reads that were whole in a
+       record FIFO before the fall, and it uses them. The clk domain keeps its shots, registers and
+       statistics. A read answered during the reset, or in the two ``clk`` edges after ``rx_rst_n``
+       rises, is dropped and counted in ``READ_DROPS``
    * - both
      - Both of the above
 
-``recN_tready`` is low while the rx side of its FIFO is in reset, which covers ``rx_rst_n`` and the
-carried ``rst_n``. After ``rst_n`` falls it can stay high for up to three ``rx_clk`` edges, until the
-carried reset arrives, and beats taken then are discarded with the FIFO. ``rbk_tvalid`` falls only with
-``rx_rst_n``. ``tim_valid`` is taken from the third rising edge of ``clk`` after ``rst_n`` rises, when the clk
+``recN_tready`` falls as soon as either reset pin falls, and rises five or six ``rx_clk`` edges after
+both pins are high again. By then the FIFO's read side has left reset as long as ``clk`` runs at least
+as fast as ``rx_clk``, as it does at the rated clocks, so no input accepts a transfer while either side
+of its FIFO is in reset. A source that offers a beat at the ``rx_clk`` edge at which ``rst_n`` falls
+sees ``recN_tready`` change at that edge, and it can take the beat as transferred where the block does
+not, or the other way round. Either way the packet's framing then differs between the two. The block
+discards the source's next packet up to its ``tlast`` in the first case, and in the second it takes the
+repeated beat as a header, which is rejected and counted in ``REJECTED_N`` unless it happens to be a
+valid read on input 0. ``rbk_tvalid`` falls only with ``rx_rst_n``. ``tim_valid`` is taken from the third rising edge of ``clk`` after ``rst_n`` rises, when the clk
 domain has left reset, and ignored before. The record sources share ``rx_rst_n`` and start with a header beat after it.
 
 The minimum length of either reset is 32 ns at the rated clocks. Where a clock runs slower, the minimum
