@@ -41,6 +41,7 @@ module monohull_tb;
   localparam int READ_ANSWERED = 1;
   localparam int READ_LOST = 2;
   localparam int READ_REMOVED = 3;
+  localparam int READ_CANCELLED = 4;
 
   localparam int RBK_HIGH = 0;
   localparam int RBK_RANDOM = 1;
@@ -72,6 +73,7 @@ module monohull_tb;
   localparam logic [3:0] POISON = 4'h3;
 
   localparam int SETTLE_CYCLES = 64;
+  localparam int RESET_PHASES = 8;
 
   // Clocks
   real period_ns = 6.25;
@@ -162,14 +164,11 @@ module monohull_tb;
   bit core_side_reset = 1'b1;
   bit rx_side_reset = 1'b1;
 
-  // The receiver side sees rst_n through a two-stage synchronizer. recN_tready may stay high at the
-  // first three rx_clk edges after the pin falls, and every beat taken then is lost with the FIFO.
-  // It must be low at the first two edges after the pin rises.
+  // recN_tready must be low at every rx_clk edge while rst_n is low, whatever the phase of its fall,
+  // and at the first two edges after it rises, while the receiver side still carries the core reset.
   bit carried_reset = 1'b1;
-  int carried_edges = 3;
   int released_edges = 0;
-  int window_beats = 0;
-  int window_packets[4] = '{0, 0, 0, 0};
+  real core_fall_time = 0.0;
   int split_packets = 0;
   int core_edges = 0;
   int rx_edges = 0;
@@ -275,6 +274,14 @@ module monohull_tb;
   a_veto_low_in_reset: assert property (@(posedge clk) (checks_on && core_side_reset) |-> !veto_valid)
     else fail("veto_valid high while the core side is in reset");
 
+  // Reads that the clk side answers while rx_rst_n is low, seen at the configuration port's answer
+  // register. READ_DROPS must count every one of them.
+  int answers_in_rx_reset = 0;
+
+  always @(posedge clk) begin
+    if (checks_on && rx_rst_n === 1'b0 && dut.u_config.answer_valid_q === 1'b1) answers_in_rx_reset = answers_in_rx_reset + 1;
+  end
+
   // Watchdog
   real watchdog_us = 4000.0;
 
@@ -288,8 +295,8 @@ module monohull_tb;
 
   // Reset tracking
   always @(negedge rst_n) begin
-    carried_edges = carried_reset ? 3 : 0;
     carried_reset = 1'b1;
+    core_fall_time = $realtime;
     core_side_reset = 1'b1;
     core_edges = 0;
     if (checks_on) core_reset_bookkeeping();
@@ -326,7 +333,6 @@ module monohull_tb;
     end
     check_tready();
     links_posedge();
-    if (carried_reset && carried_edges < 3) carried_edges = carried_edges + 1;
     if (rst_n === 1'b1 && released_edges < 2) released_edges = released_edges + 1;
     if (!receiver_in_carried_reset()) carried_reset = 1'b0;
     if (rx_rst_n === 1'b1) readback_posedge();
@@ -353,11 +359,11 @@ module monohull_tb;
     if (!checks_on || rec_tready === 4'b0000) return;
     if (rx_side_reset)
       fail($sformatf("recN_tready %b high while the receiver side is in reset", rec_tready));
-    else if (test_mode === 1'b1 && rst_n !== 1'b1)
-      fail($sformatf("recN_tready %b high while rst_n is low in test_mode", rec_tready));
-    else if (receiver_in_carried_reset() && (rst_n === 1'b1 || carried_edges >= 3))
-      fail($sformatf("recN_tready %b high in the carried core reset (rst_n %b, %0d rx_clk edges after it fell, %0d after it rose)",
-                     rec_tready, rst_n, carried_edges + 1, released_edges + 1));
+    else if (rst_n !== 1'b1)
+      fail($sformatf("recN_tready %b high at an rx_clk edge %0.2f ns after rst_n fell, with rst_n still low (tvalid %b)",
+                     rec_tready, $realtime - core_fall_time, rec_tvalid));
+    else if (receiver_in_carried_reset())
+      fail($sformatf("recN_tready %b high at rx_clk edge %0d after rst_n rose, in the carried core reset", rec_tready, released_edges + 1));
   endfunction
 
   // Link sources
@@ -451,7 +457,7 @@ module monohull_tb;
         if (rec_tready[link] === 1'b1) begin
           tag = int'(link_current[link].tag);
           if (link_beat[link] == 0) tag_state[tag] = TAG_STARTED;
-          if (receiver_in_carried_reset()) beat_in_carried_window(tag);
+          if (receiver_in_carried_reset()) beat_in_reset(tag);
           else if (link_beat[link] > 0 && tag_discard[tag]) split_packets = split_packets + 1;
           link_wait_now[link] = 0;
           if (link_beat[link] + 1 == int'(link_current[link].length)) begin
@@ -470,10 +476,10 @@ module monohull_tb;
     end
   endfunction
 
-  function automatic void beat_in_carried_window(int tag);
-    window_beats = window_beats + 1;
+  // A beat taken in the core reset has already failed the tready check. Its packet is counted as lost
+  // so that the failure is reported once.
+  function automatic void beat_in_reset(int tag);
     if (tag_discard[tag]) return;
-    window_packets[tag_kind[tag]] = window_packets[tag_kind[tag]] + 1;
     tag_discard[tag] = 1'b1;
     if (tag_kind[tag] == KIND_READ) remove_read(tag_read_index[tag]);
   endfunction
@@ -598,10 +604,16 @@ module monohull_tb;
     read_entry_t entry;
     int position;
     bit may_be_lost;
+    bit cancelled_match;
     answers_received = answers_received + 1;
+    cancelled_match = 1'b0;
     position = 0;
     while (position < rbk_pending.size()) begin
       entry = rbk_pending[position];
+      if (read_state[int'(entry.index)] == READ_CANCELLED) begin
+        if (entry.address == address && (!entry.check || value == entry.value_a || value == entry.value_b)) cancelled_match = 1'b1;
+        read_state[int'(entry.index)] = READ_REMOVED;
+      end
       if (read_state[int'(entry.index)] == READ_REMOVED) begin
         rbk_pending.delete(position);
         continue;
@@ -615,7 +627,10 @@ module monohull_tb;
         return;
       end
       if (!may_be_lost) begin
-        if (entry.address == address)
+        if (cancelled_match)
+          fail($sformatf("readback answer for %h, value %h, was queued before rst_n and came out after it, while the oldest outstanding read is of %h",
+                         address, value, entry.address));
+        else if (entry.address == address)
           fail($sformatf("read of %h answered %h, expected %h or %h", address, value, entry.value_a, entry.value_b));
         else
           fail($sformatf("answer for %h (value %h) while the oldest outstanding read is of %h", address, value, entry.address));
@@ -626,7 +641,10 @@ module monohull_tb;
       end
       position = position + 1;
     end
-    fail($sformatf("unexpected readback answer for %h, value %h (a split or spliced packet, or an answer that should be lost)", address, value));
+    if (cancelled_match)
+      fail($sformatf("readback answer for %h, value %h, was queued before rst_n and came out after it", address, value));
+    else
+      fail($sformatf("unexpected readback answer for %h, value %h (a split or spliced packet, or an answer that should be lost)", address, value));
   endfunction
 
   // Register access on input 0
@@ -896,6 +914,7 @@ module monohull_tb;
   function automatic void core_reset_bookkeeping();
     int tag;
     read_entry_t entry;
+    bit on_rbk;
     veto_expect.delete();
     previous_veto_valid = 1'b0;
     any_accepted = 1'b0;
@@ -918,13 +937,15 @@ module monohull_tb;
         end
       end
     end
-    // Queued answers may be lost, and the one on rbk must finish.
+    // The answer on rbk finishes, and no other read taken before the reset is answered after it. The
+    // answer on rbk is taken to be for the oldest read still waiting.
+    on_rbk = rx_rst_n === 1'b1 && rbk_tvalid === 1'b1;
     for (int position = 0; position < rbk_pending.size(); position++) begin
       entry = rbk_pending[position];
-      if (read_state[int'(entry.index)] == READ_PENDING) begin
-        if (position == 0 && (rbk_partial || rbk_presented)) continue;
-        if (!read_taken_after_reset(int'(entry.index))) read_state[int'(entry.index)] = READ_LOST;
-      end
+      if (read_state[int'(entry.index)] != READ_PENDING && read_state[int'(entry.index)] != READ_LOST) continue;
+      if (read_taken_after_reset(int'(entry.index))) continue;
+      if (on_rbk && read_state[int'(entry.index)] == READ_PENDING) on_rbk = 1'b0;
+      else read_state[int'(entry.index)] = READ_CANCELLED;
     end
   endfunction
 
@@ -1477,12 +1498,11 @@ module monohull_tb;
     int tag;
     int trial;
     logic [63:0] value;
-    int split_before;
+    real phase;
     real strike_time;
-    string fate;
-    string names[5];
-    names = '{"header offered", "header taken", "packet taken", "header offered one rx_clk period into rst_n",
-              "header offered two rx_clk periods into rst_n"};
+    string kind_name;
+    string names[3];
+    names = '{"header offered", "header taken", "packet taken"};
 
     wait_cycles(300);
     read_identity();
@@ -1496,40 +1516,44 @@ module monohull_tb;
     trial = 0;
 
     // Records and register writes
+    // Points 0 to 2 strike at a beat of the packet. The later points strike while all four inputs are
+    // in mid-packet, at a phase of rx_clk that steps by 0.5 ns over both kinds, from 0.25 ns after an
+    // edge to 0.25 ns before the next one.
     for (int kind = KIND_RECORD; kind <= KIND_WRITE; kind++) begin
-      for (int point = 0; point < 5; point++) begin
-        $display("reset_core: %s, %s", kind == KIND_RECORD ? "record" : "register write", names[point]);
+      for (int point = 0; point < 3 + RESET_PHASES; point++) begin
+        phase = (kind == KIND_RECORD ? 0.25 : 0.75) + 1.0 * (point - 3);
+        kind_name = kind == KIND_RECORD ? "record" : "register write";
+        if (point < 3) $display("reset_core: %s, %s", kind_name, names[point]);
+        else $display("reset_core: %s queued behind a record on every input, rst_n %0.2f ns after the edge that took the headers", kind_name, phase);
         presend_source_2(pulse);
         for (int source = 8; source < 12; source++) void'(send_record(source % 4, pulse, source, random_features()));
         value = {POISON, 28'h0, 32'hA500_0000 + 32'(trial)};
-        split_before = split_packets;
         if (point < 3) begin
           tag = trial_packet(kind, trial, pulse, value);
           strike_reset(1'b1, 1'b0, tag, point, 125.0);
         end else begin
-          // The header meets the second or third rx_clk edge after rst_n falls, so for any
-          // delay of the carried reset up to three edges some trial cuts the packet.
           wait_links_idle(20000);
-          @(negedge rx_clk);
-          #2.0;
-          strike_time = $realtime;
-          rst_n = 1'b0;
-          repeat (point - 2) @(posedge rx_clk);
+          @(posedge rx_clk);
           #0.5;
+          for (int link = 0; link < 4; link++) void'(send_record(link, pulse, 12 + link, random_features()));
           tag = trial_packet(kind, trial, pulse, value);
+          @(posedge rx_clk);
+          strike_time = $realtime + phase;
+          wait_until(strike_time);
+          if (rec_tvalid !== 4'b1111 || link_busy !== 4'b1111)
+            fail($sformatf("reset_core: inputs not all in mid-packet as rst_n falls (tvalid %b)", rec_tvalid));
+          rst_n = 1'b0;
           wait_until(strike_time + 125.0);
         end
 
-        // Offered in the reset, after the carried reset arrived
+        // Offered in the reset
         void'(send_record((trial + 2) % 4, pulse, 1, random_features()));
         void'(send_write(group_address(num_groups - 1, OFFSET_THRESHOLD), {POISON, 28'h0, 32'h6B00_0000 + 32'(trial)}));
         release_core(pulse);
         after_core_reset(pulse, kind, point, value);
-        if (point == 0 || point > 2) begin
-          fate = !tag_discard[tag] ? "taken whole after the release" :
-                 split_packets != split_before ? "cut by the carried reset and ended after the release" : "taken before the carried reset arrived";
-          $display("reset_core: the packet was %s", fate);
-        end
+        // A packet whose header was not taken when rst_n fell is taken whole after the release
+        if ((point == 0 || point > 2) && tag_discard[tag])
+          fail($sformatf("reset_core: the %s offered as rst_n fell, or queued behind, was lost", kind_name));
         pulse = pulse + 3;
         trial = trial + 1;
       end
@@ -1554,7 +1578,62 @@ module monohull_tb;
       after_core_reset(pulse, 0, 0, 0);
       pulse = pulse + 3;
     end
-    report_window("reset_core");
+    queued_answers_reset(pulse);
+    report_split("reset_core");
+  endtask
+
+  // Answers queued behind the one on rbk
+  // THRESHOLD of groups 0 to 2 holds 0x5000 + g, and ten reads of them leave input 0 back to back, so
+  // that their answers queue behind the first. rst_n falls a set delay after the edge at which rbk_tvalid
+  // rises with the first header, and only the answer on rbk may come out after that. In the stalled
+  // trials rbk_tready is low until just after the fall.
+  task automatic queued_answers_reset(inout longint pulse);
+    real delays[$];
+    bit stalls[$];
+    real rise_time;
+    int answers_at_fall;
+    bit on_rbk;
+    int tags[10];
+    int waited;
+    string stall_note;
+    delays = '{7.0, 0.5, 2.0, 3.5, 5.0, 6.5, 7.75, 9.0, 12.0, 15.5, 17.0, 0.5, 3.5, 5.0};
+    stalls = '{1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b1, 1'b1, 1'b1};
+    for (int trial = 0; trial < delays.size(); trial++) begin
+      stall_note = stalls[trial] ? ", rbk_tready low until then" : "";
+      $display("reset_core: rst_n %0.2f ns after rbk_tvalid rose with the first of ten answers%s", delays[trial], stall_note);
+      for (int group = 0; group < 3; group++) write_register(group_address(group, OFFSET_THRESHOLD), 64'h5000 + 64'(group));
+      wait_links_idle(20000);
+      wait_cycles(40);
+      rbk_mode = stalls[trial] ? RBK_LOW : RBK_HIGH;
+      for (int read = 0; read < 10; read++)
+        tags[read] = send_read(group_address(read % 3, OFFSET_THRESHOLD), 64'h5000 + 64'(read % 3), 64'h5000 + 64'(read % 3), 1'b1);
+
+      waited = 0;
+      do begin
+        @(posedge rx_clk);
+        #0.1;
+        waited = waited + 1;
+      end while (rbk_tvalid !== 1'b1 && waited < 1000);
+      if (waited >= 1000) fail("reset_core: no answer reached rbk");
+      rise_time = $realtime - 0.1;
+      wait_until(rise_time + delays[trial]);
+      foreach (tags[read]) begin
+        if (tag_state[tags[read]] != TAG_COMPLETE) fail($sformatf("reset_core: read %0d of ten not yet taken as rst_n falls", read));
+      end
+      answers_at_fall = answers_received;
+      on_rbk = rbk_tvalid === 1'b1;
+      rst_n = 1'b0;
+      #0.1;
+      rbk_mode = RBK_HIGH;
+      wait_until(rise_time + delays[trial] + 32.0);
+      release_core(pulse);
+      wait_cycles(100);
+      if (answers_received - answers_at_fall != (on_rbk ? 1 : 0))
+        fail($sformatf("reset_core: %0d answers came out after rst_n fell %0.2f ns after rbk_tvalid rose, expected only the %0d on rbk",
+                       answers_received - answers_at_fall, delays[trial], on_rbk ? 1 : 0));
+    end
+    after_core_reset(pulse, 0, 0, 0);
+    pulse = pulse + 3;
   endtask
 
   task automatic wait_answer_on_rbk(int point);
@@ -1606,6 +1685,9 @@ module monohull_tb;
     logic [63:0] drops_after;
     int answers_before;
     int reads_before;
+    int answered_in_reset;
+    int waited;
+    real offset;
     string names[3];
     names = '{"header offered", "header taken", "packet taken"};
 
@@ -1632,6 +1714,7 @@ module monohull_tb;
         read_register(ADDR_READ_DROPS, drops_before);
         answers_before = answers_received;
         reads_before = next_read_index;
+        answered_in_reset = answers_in_rx_reset;
         for (int source = 8; source < 12; source++) void'(send_record(source % 4, pulse, source, random_features()));
         value = {POISON, 28'h0, 32'h5A00_0000 + 32'(trial)};
         if (kind == 0) begin
@@ -1673,8 +1756,8 @@ module monohull_tb;
         expect_register(group_address(0, OFFSET_CONTROL), 64'h101, "after rx_rst_n, group settings kept");
         if (kind == 1) expect_known_register(group_address(0, OFFSET_THRESHOLD), point < 2 ? "write cut by rx_rst_n" : "write completed before rx_rst_n");
         read_register(ADDR_READ_DROPS, drops_after);
-        if (int'(drops_after[15:0]) - int'(drops_before[15:0]) > (next_read_index - reads_before) - (answers_received - answers_before))
-          fail($sformatf("reset_rx: READ_DROPS grew by %0d, more than the reads left unanswered", int'(drops_after[15:0]) - int'(drops_before[15:0])));
+        check_read_drops(drops_before, drops_after, next_read_index - reads_before - (answers_received - answers_before),
+                         answers_in_rx_reset - answered_in_reset);
         expect_model_free(pulse);
         announce(pulse + 1);
         wait_cycles(8);
@@ -1683,13 +1766,56 @@ module monohull_tb;
         trial = trial + 1;
       end
     end
+
+    // Reads answered in the reset
+    // Twelve reads of different registers leave input 0 back to back, and rx_rst_n falls in the clk cycle
+    // in which the configuration port holds the first answer, at a phase that steps across the cycle.
+    // The next answers follow while the clk side has still to see the reset. The addresses tell the
+    // answers after the reset from those that may be lost.
+    for (int step = 0; step < 8; step++) begin
+      offset = 0.25 + 0.75 * step;
+      read_register(ADDR_READ_DROPS, drops_before);
+      answers_before = answers_received;
+      reads_before = next_read_index;
+      answered_in_reset = answers_in_rx_reset;
+      for (int read = 0; read < 12; read++) void'(send_read(group_address(step % num_groups, OFFSET_COV + read), '0, '0, 1'b0));
+      waited = 0;
+      do begin
+        @(posedge clk);
+        #0.1;
+        waited = waited + 1;
+      end while (dut.u_config.answer_valid_q !== 1'b1 && waited < 1000);
+      if (waited >= 1000) fail("reset_rx: the reads were not answered");
+      #(offset - 0.1);
+      rx_rst_n = 1'b0;
+      #40.0;
+      release_receiver();
+      wait_links_idle(20000);
+      wait_cycles(SETTLE_CYCLES);
+      read_register(ADDR_READ_DROPS, drops_after);
+      $display("reset_rx: rx_rst_n %0.2f ns into the clk cycle of the first of twelve answers, %0d reads answered in the reset, READ_DROPS grew by %0d",
+               offset, answers_in_rx_reset - answered_in_reset, int'(drops_after[15:0]) - int'(drops_before[15:0]));
+      check_read_drops(drops_before, drops_after, next_read_index - reads_before - (answers_received - answers_before),
+                       answers_in_rx_reset - answered_in_reset);
+    end
+    expect_model_free(pulse);
+    announce(pulse + 1);
+    wait_cycles(8);
+    model_free_shots(pulse + 1, 2);
     expect_register(ADDR_LATE_RECORDS, 64'h0, "reset_rx, no record late");
     expect_register(ADDR_TIMING_ORDER, 64'h0, "reset_rx");
   endtask
 
-  function automatic void report_window(string name);
-    $display("%s: %0d beats taken before the carried reset arrived, which lost %0d records, %0d register writes and %0d reads",
-             name, window_beats, window_packets[KIND_RECORD], window_packets[KIND_WRITE], window_packets[KIND_READ]);
+  // READ_DROPS counts every read answered while rx_rst_n was low, and no more reads than went unanswered
+  function automatic void check_read_drops(logic [63:0] drops_before, logic [63:0] drops_after, int unanswered, int answered_in_reset);
+    int grown;
+    grown = int'(drops_after[15:0]) - int'(drops_before[15:0]);
+    if (grown > unanswered) fail($sformatf("reset_rx: READ_DROPS grew by %0d, more than the %0d reads left unanswered", grown, unanswered));
+    if (grown < answered_in_reset)
+      fail($sformatf("reset_rx: READ_DROPS grew by %0d, fewer than the %0d reads answered while rx_rst_n was low", grown, answered_in_reset));
+  endfunction
+
+  function automatic void report_split(string name);
     $display("%s: %0d packets cut by rst_n and ended after it", name, split_packets);
   endfunction
 
@@ -1753,7 +1879,7 @@ module monohull_tb;
       end
     end
     expect_register(ADDR_LATE_RECORDS, 64'h0, "reset_min, no record late since the last core reset");
-    report_window("reset_min");
+    report_split("reset_min");
     test_mode_resets(pulse);
   endtask
 
@@ -1762,8 +1888,8 @@ module monohull_tb;
     int tag;
     logic [63:0] value;
 
-    // rst_n falls one nanosecond before an rx_clk edge at which a record header is offered. In
-    // functional mode the carried reset may let that edge take the beat, in test_mode it may not.
+    // rst_n falls one nanosecond before an rx_clk edge at which a record header is offered, and
+    // recN_tready must fall with it.
     $display("reset_min: rst_n in test_mode");
     wait_links_idle(20000);
     wait_cycles(SETTLE_CYCLES);
