@@ -1427,6 +1427,136 @@ module monohull_tb;
     expect_register(ADDR_TIMING_OVERRUN, 64'h0, "readback stall");
     expect_register(ADDR_TIMING_ORDER, 64'h0, "readback stall");
     model_free_shots(pulse + 3, 2);
+    mean_write_race(pulse + 5);
+  endtask
+
+  // MEAN_0 written against a shot's update
+  // Group 0 takes sources 2 and 3 with update shift 1, and feature 0 of source 2 is x. MEAN_0 is loaded
+  // with the old mean well ahead of each shot and then written with V at a cycle that steps one cycle at
+  // a time across the close. The mean must come out as V, the update from V or the update from the old
+  // mean, and as the update from V when the write lands before the update reads MEAN_0 in phase 2, also
+  // after the deviation is formed in phase 1. Group 0's register bus and phase counter give the cycle.
+  localparam int RACE_FIRST = -8;
+  localparam int RACE_LAST = 5;
+
+  logic [22:0] race_value = '0;
+  bit race_watch = 1'b0;
+  real race_landing_time = -1.0;
+  real race_deviation_time = -1.0;
+
+  always @(posedge clk) begin
+    if (race_watch) begin
+      if (dut.u_group[0].u_veto_group.bus_write_q === 1'b1 && dut.u_group[0].u_veto_group.bus_offset_q === 8'(OFFSET_MEAN)
+          && dut.u_group[0].u_veto_group.bus_data_q[22:0] === race_value)
+        race_landing_time = $realtime;
+      if (dut.u_group[0].u_veto_group.phase_q === 5'd1 && race_deviation_time < 0.0) race_deviation_time = $realtime;
+    end
+  end
+
+  function automatic logic [22:0] mean_update(logic [22:0] mean, logic [14:0] feature, int shift);
+    longint difference;
+    difference = (longint'(feature) <<< 8) - longint'(mean);
+    return 23'(longint'(mean) + (difference >>> shift));
+  endfunction
+
+  task automatic mean_write_race(longint pulse);
+    int calibration;
+    int landing;
+    logic [22:0] result;
+    bit window_seen;
+
+    $display("mean race: group 0 on sources 2 and 3, update shift 1");
+    for (int k = 0; k < 9; k++) write_register(group_address(0, OFFSET_L + k), 64'h0);
+    write_register(group_address(0, OFFSET_THRESHOLD), {POISON, 60'h0});
+    write_register(group_address(0, OFFSET_SETUP), {POISON, 44'h0, 16'h1032});
+    write_register(group_address(0, OFFSET_COMMIT), {POISON, 60'h1});
+    wait_links_idle(20000);
+    wait_cycles(SETTLE_CYCLES);
+    expect_register(group_address(0, OFFSET_COMMIT), 64'h0, "mean race: group 0 commit done");
+    expect_register(group_address(0, OFFSET_CONTROL), 64'h101, "mean race: group 0 enabled and not frozen");
+
+    // The first shot finds the landing for an announcement on the grid, and the sweep steps from it.
+    window_seen = 1'b0;
+    mean_race_trial(pulse, 0, 23'h2908bf, 23'h736638, 15'd19422, landing, result);
+    calibration = landing;
+    pulse = pulse + 1;
+    for (int target = RACE_FIRST; target <= RACE_LAST; target++) begin
+      mean_race_trial(pulse, calibration - target, 23'h2908bf, 23'h736638, 15'd19422, landing, result);
+      if (landing == 0) window_seen = 1'b1;
+      pulse = pulse + 1;
+    end
+
+    // Other values, in the window
+    mean_race_trial(pulse, calibration, 23'h0012ab, 23'h7ff0c1, 15'd3, landing, result);
+    if (landing == 0) window_seen = 1'b1;
+    pulse = pulse + 1;
+    if (!window_seen) fail("mean race: no MEAN_0 write landed in the cycle in which the deviation was formed");
+
+    write_register(group_address(0, OFFSET_SETUP), {POISON, 60'h0});
+    write_register(group_address(0, OFFSET_COMMIT), {POISON, 60'h1});
+    wait_links_idle(20000);
+    wait_cycles(SETTLE_CYCLES);
+    model_free_shots(pulse, 2);
+  endtask
+
+  // One shot with a MEAN_0 write. The write is queued on a 200 ns grid, on which the edges of both clocks
+  // repeat at their rated periods, so that it always lands the same number of cycles later, and the
+  // announcement that closes the shot comes announce_offset cycles after the grid point. landing counts
+  // the cycles from the one in which the deviation was formed to the one in which the write lands.
+  task automatic mean_race_trial(longint pulse, int announce_offset, logic [22:0] old_mean, logic [22:0] written,
+                                 logic [14:0] feature, output int landing, output logic [22:0] result);
+    logic [59:0] features;
+    logic [63:0] value;
+    logic [22:0] from_written;
+    logic [22:0] from_old;
+    real start;
+    for (int source = 0; source < (num_groups > 4 ? num_groups : 4); source++) begin
+      features = random_features();
+      if (source == 2) features[14:0] = feature;
+      void'(send_record(source % 4, pulse, source, features));
+    end
+    write_register(group_address(0, OFFSET_MEAN), {POISON, 37'h0, old_mean});
+    wait_links_idle(20000);
+    wait_cycles(SETTLE_CYCLES);
+    expect_model_free(pulse);
+
+    start = 200.0 * real'(longint'($realtime / 200.0) + 2);
+    race_value = written;
+    race_landing_time = -1.0;
+    race_deviation_time = -1.0;
+    race_watch = 1'b1;
+    fork
+      begin
+        wait_until(start);
+        write_register(group_address(0, OFFSET_MEAN), {POISON, 37'h0, written});
+      end
+      begin
+        wait_until(start + announce_offset * period_ns - 1.0);
+        announce(pulse + 1);
+      end
+    join
+    wait_links_idle(20000);
+    wait_cycles(60);
+    race_watch = 1'b0;
+    read_register(group_address(0, OFFSET_MEAN), value);
+    result = value[22:0];
+
+    from_written = mean_update(written, feature, 1);
+    from_old = mean_update(old_mean, feature, 1);
+    if (race_landing_time < 0.0 || race_deviation_time < 0.0) begin
+      fail($sformatf("mean race: write of MEAN_0 or deviation of group 0 not seen (announcement %0d cycles after the write)", announce_offset));
+      landing = 1000;
+      return;
+    end
+    landing = int'((race_landing_time - race_deviation_time) / period_ns);
+    $display("mean race: MEAN_0 = %h written %0d cycles from the deviation, old mean %h, x %0d: reads %h (V %h, from V %h, from the old mean %h)",
+             written, landing, old_mean, feature, result, written, from_written, from_old);
+    if (result !== written && result !== from_written && result !== from_old)
+      fail($sformatf("mean race: MEAN_0 reads %h after a write of %h that landed %0d cycles from the deviation, which is none of V, the update from V (%h) or the update from the old mean %h (%h)",
+                     result, written, landing, from_written, old_mean, from_old));
+    else if (landing <= 0 && result !== from_written)
+      fail($sformatf("mean race: MEAN_0 reads %h after a write of %h that landed %0d cycles from the deviation, before the update read it, expected the update from V %h",
+                     result, written, landing, from_written));
   endtask
 
   // Reset points: 0 header offered, 1 header taken, 2 packet taken whole
