@@ -3,8 +3,8 @@ Monohull-SVC design review
 
 Faults found in the plan of Monohull-SVC, each shown by a failing case, with the fix we adopted and the
 test or run that covers it. R1 to R12 were found before design work, R13 to R18 later, R19 to R22 in a review of the floorplan
-at the outline goal (layout 15), whose channel widths and block place changed, and R23 to R29 in a review of the C0
-clock-gating plan.
+at the outline goal (layout 15), whose channel widths and block place changed, R23 to R29 in a review of the C0
+clock-gating plan, and R30 to R35 after layout 15, in the resets and the mean update, and in a review of their fix.
 
 .. list-table::
    :header-rows: 1
@@ -145,9 +145,9 @@ clock-gating plan.
      - A reset carried asynchronously into the other domain changes live FIFO pointers between that
        domain's clock edges, which gives metastable and mixed words, and ``recN_tready`` falls near an
        ``rx_clk`` edge.
-     - Carried resets are synchronized on both edges in the receiving domain. FIFO pointers cross
-       through three stages, one more than the carried reset, so a side is in reset before a cleared
-       pointer arrives.
+     - The read sides, whose own domain goes on through the other reset, get it through a synchronizer
+       on both edges. FIFO pointers cross through three stages, one more than that carried reset, so a
+       read side is in reset before a cleared pointer arrives. The write sides stop at once (R30, R31).
      - ``test=reset_core``, ``test=reset_rx``, ``test=reset_min``
    * - R18
      - serious
@@ -266,3 +266,59 @@ clock-gating plan.
        power by unit is compared with the estimate row by row.
      - ``scripts/power_units.py`` on sign-off's power table of C0 layout 2 against A0's
        (runs/c0-layout-2.rst)
+   * - R30
+     - serious
+     - After ``rst_n`` alone the readback FIFO's read side shows its entries for two to three ``rx_clk``
+       edges, until the carried core reset arrives. With ``rbk_tready`` high, ten reads of THRESHOLD
+       queued and ``rst_n`` falling 7 ns after ``rbk_tvalid`` rises, ``rbk`` sends the first answer and
+       then a second one, group 1's threshold as it stood before the reset cleared it.
+     - ``readback_egress`` loads ``tvalid_q`` from the core reset that asserts at once on ``rx_clk``
+       (``u_rec_mem_rst_sync``), so answers taken from the FIFO after the fall are read out and dropped.
+       The answer under way finishes.
+     - ``test=reset_core`` (ten queued reads, rst_n at 14 delays after the first answer rises)
+   * - R31
+     - serious
+     - ``recN_tready`` stays high for two to three ``rx_clk`` edges after ``rst_n`` falls, and the beats
+       taken then go into storage that the core reset already holds cleared, against the requirement that
+       no port accepts a transfer in reset. After ``rx_rst_n`` falls, the readback FIFO's write side
+       likewise takes answers for two ``clk`` edges, which are neither sent nor counted in READ_DROPS.
+     - Every FIFO write side, and the input framing, is reset at once by either pin (``u_rec_write_rst_sync``
+       and ``u_rbk_write_rst_sync``). ``recN_tready`` is the inverse of the full flag, which that reset
+       sets, and an answer made in the reset finds the FIFO full and is counted. A one-bit packet tracker,
+       cleared only by ``rx_rst_n``, keeps the rest of a half-taken packet discarded after a core reset.
+     - ``test=reset_core`` (rst_n at 16 phases of ``rx_clk`` with all four inputs in mid-packet), ``test=reset_rx`` (READ_DROPS), ``test=reset_min``
+   * - R32
+     - moderate
+     - A MEAN_i write that lands after the deviations are formed (phase 1) and before the update reads
+       MEAN_i gives a mean from no order. The update forms 256 x - m as 256 d minus the fraction of the
+       new mean, so the integer part of the written value is never subtracted. With MEAN_0 at 0x2908bf,
+       x = 19422, u = 1 and a write of 0x736638 in that window, MEAN_0 ends at 0x04d11c.
+     - Each veto group keeps its features beside the deviations, and the update forms 256 x - m from
+       the mean as it stands when it is read. The case above now ends at 0x5fa21c, the update from the
+       written value.
+     - ``test=readback_stall`` (MEAN_0 written at each cycle across a close)
+   * - R33
+     - moderate
+     - A write-side reset alone reaches the pointer flops before ``wr_full_q``. With write pointer 10
+       and read pointer 8, the word select then decodes pointer 0 as not full, opens word 0, which the
+       read side has still to take, and word 0 takes the current input.
+     - Words are written through a one-hot register of the open word (``wr_open_q``), which a reset can
+       only clear. In C0 it drives each word's clock gate.
+     - ``make fifo-reset``, on A0's FIFO and on C0's (``FIFO_SOURCE``)
+   * - R34
+     - minor
+     - With the write side's reset released through two stages, an input takes a beat after ``rst_n``
+       rises while its FIFO's read side, which leaves reset through ``u_rst_sync`` and ``u_rx_rst_carry``
+       after up to five ``clk`` edges, is still in reset. In a sweep of both clock phases a beat was taken
+       0.13 ns before the read side's release.
+     - ``u_rec_write_rst_sync`` has four stages. ``recN_tready`` then rises five or six ``rx_clk`` edges
+       after the pins, which covers the read side while ``clk`` runs at least as fast as ``rx_clk``.
+     - A sweep of both clock phases in a simulation of the reset wiring made for the review, which is not kept. The bench checks ``recN_tready`` at the first two edges after the rise only
+   * - R35
+     - minor
+     - A source that offers a beat at the ``rx_clk`` edge at which ``rst_n`` falls sees ``recN_tready``
+       fall at that edge, and it and the block can disagree on whether the beat was taken. The framing
+       then discards the source's next packet, or takes a repeated beat as a header.
+     - None in the RTL, since ``recN_tready`` must be low at every edge in reset. The interface
+       specification, section Resets, states both outcomes.
+     - Interface specification, section Resets
