@@ -33,6 +33,7 @@ step build-root bash -c '[ "$(make -s --no-print-directory show-build-root)" = "
 step model python3 -m pytest -q tests/test_model.py scripts/test_spare_check.py
 step function signoff run signoff/monohull.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function
 step bench-four-state make bench-four-state
+step fifo-reset make fifo-reset
 step b0-function bash -c "make b0-source && signoff run signoff/monohull_b0.toml --only lock,design,bench -j 8 --out build/signoff/ci_b0_function"
 
 # Synthesis and equivalence
@@ -63,6 +64,7 @@ step b0-equivalence make equiv-b0
 
 # Revision C0 on A0's outline
 step c0-function bash -c "make c0-source && signoff run signoff/monohull_c0.toml --only lock,design,bench -j 8 --out build/signoff/ci_c0_function"
+step c0-fifo-reset make fifo-reset FIFO_SOURCE=build/c0/src/rtl/async_fifo.sv FIFO_RESET_DIR=build/c0/fifo_reset
 step c0-synthesis make c0-synth
 step c0-layout make c0-layout
 step c0-checks make c0-checks
