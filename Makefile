@@ -108,10 +108,12 @@ SEED ?=
 OUTLINE ?= 3238.08,2646.00
 # SETUP_MARGIN=NS is the routed setup touch-up's aim past zero (0.1 ns when unset).
 SETUP_MARGIN ?=
+# RESPIN_RESERVE=NS is held back on the inputs of the registers that the metal-only respin changes.
+RESPIN_RESERVE ?= 0.5
 # Open items of the project's own checks, by key
 OWN_PENDING ?= signoff/pending
 LAYOUT_ENV = FLOW_RESULTS=$(LAYOUT_DIR) FLOW_THREADS=$(THREADS) FLOW_NETLIST=$(LAYOUT_NETLIST) \
-  FLOW_SDC=$(firstword $(LAYOUT_SDC))$(if $(SEED), FLOW_SEED=$(SEED))$(if $(OUTLINE), FLOW_OUTLINE=$(OUTLINE))$(if $(SETUP_MARGIN), FLOW_SETUP_MARGIN=$(SETUP_MARGIN))
+  FLOW_SDC=$(firstword $(LAYOUT_SDC))$(if $(SEED), FLOW_SEED=$(SEED))$(if $(OUTLINE), FLOW_OUTLINE=$(OUTLINE))$(if $(SETUP_MARGIN), FLOW_SETUP_MARGIN=$(SETUP_MARGIN))$(if $(RESPIN_RESERVE), FLOW_RESPIN_RESERVE=$(RESPIN_RESERVE))
 
 # $(call layout_stage,STAGE,SCRIPT,INPUTS)
 define layout_stage

@@ -47,7 +47,7 @@ $(C0_APPLIED): $(C0_DIR)/source.sha
 C0_MAKE = $(MAKE) --no-print-directory RTL="$(C0_RTL)" SYNTH_DIR=$(C0_DIR)/synth LAYOUT_DIR=$(C0_DIR)/flow \
   OUTLINE=$(C0_OUTLINE) EQUIV_DIR=$(C0_DIR)/equiv EQUIV_LAYOUT_DIR=$(C0_DIR)/equiv_layout \
   RESET_X_DIR=$(C0_DIR)/reset_x SCAN_SHIFT_DIR=$(C0_DIR)/scan_shift OWN_PENDING=c0/pending \
-  SETUP_MARGIN=$(C0_SETUP_MARGIN)
+  SETUP_MARGIN=$(C0_SETUP_MARGIN) RESPIN_RESERVE=
 
 c0-synth: $(C0_APPLIED)
 	$(C0_MAKE) synth cells

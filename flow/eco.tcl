@@ -102,11 +102,35 @@ route_changes $places $results/9_eco_electrical_drc.rpt
 # FLOW_SETUP_MARGIN widens that aim for a revision whose paths read further apart: on C0 layout 1
 # a veto group's path through slow nand4 edges read +0.18 ns here and -0.013 ns at sign-off.
 set setup_margin [expr {[info exists ::env(FLOW_SETUP_MARGIN)] && $::env(FLOW_SETUP_MARGIN) ne "" ? $::env(FLOW_SETUP_MARGIN) : 0.1}]
+
+# Respin reserve
+# The metal-only respin puts a spare gate, placed where the spare grid has one, in front of each register
+# that it changes. On layout 16 that gate and its detour cost group 2's verdict input 0.44 ns, and B0
+# missed setup by 0.009 ns at sign-off. FLOW_RESPIN_RESERVE (ns) holds those data inputs to that much
+# less than the period for this round only.
+set respin_pins {}
+if {[info exists ::env(FLOW_RESPIN_RESERVE)] && $::env(FLOW_RESPIN_RESERVE) ne ""} {
+  foreach register [get_cells -quiet {*u_group*u_veto_group/verdict_veto_q* *u_status/late_flag_q*}] {
+    foreach pin [get_pins -of_objects $register -filter "direction == input"] {
+      if {[regexp {/D$} [get_full_name $pin]]} {
+        lappend respin_pins $pin
+      }
+    }
+  }
+  if {[llength $respin_pins] != 4} {
+    error "respin reserve: [llength $respin_pins] register inputs found, 4 expected"
+  }
+  set_max_delay [expr {[get_property [get_clocks clk] period] - $::env(FLOW_RESPIN_RESERVE)}] -to $respin_pins
+}
+
 set places [cell_places]
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 route_changes $places $results/9_eco_setup_drc.rpt
+if {[llength $respin_pins]} {
+  unset_path_exceptions -to $respin_pins
+}
 
 # Electrical repair after the setup touch-up
 # The nets that the first round rerouted are extracted only after it, and some
