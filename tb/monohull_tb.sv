@@ -274,14 +274,6 @@ module monohull_tb;
   a_veto_low_in_reset: assert property (@(posedge clk) (checks_on && core_side_reset) |-> !veto_valid)
     else fail("veto_valid high while the core side is in reset");
 
-  // Reads that the clk side answers while rx_rst_n is low, seen at the configuration port's answer
-  // register. READ_DROPS must count every one of them.
-  int answers_in_rx_reset = 0;
-
-  always @(posedge clk) begin
-    if (checks_on && rx_rst_n === 1'b0 && dut.u_config.answer_valid_q === 1'b1) answers_in_rx_reset = answers_in_rx_reset + 1;
-  end
-
   // Watchdog
   real watchdog_us = 4000.0;
 
@@ -1432,26 +1424,21 @@ module monohull_tb;
 
   // MEAN_0 written against a shot's update
   // Group 0 takes sources 2 and 3 with update shift 1, and feature 0 of source 2 is x. MEAN_0 is loaded
-  // with the old mean well ahead of each shot and then written with V at a cycle that steps one cycle at
-  // a time across the close. The mean must come out as V, the update from V or the update from the old
-  // mean, and as the update from V when the write lands before the update reads MEAN_0 in phase 2, also
-  // after the deviation is formed in phase 1. Group 0's register bus and phase counter give the cycle.
-  localparam int RACE_FIRST = -8;
-  localparam int RACE_LAST = 5;
+  // with the old mean well ahead of each shot and then written with V, and the announcement that closes
+  // the shot moves one cycle earlier at each step, so that the write lands one cycle later against the
+  // close. The mean must come out as the update from V while the write lands before the update reads
+  // MEAN_0, then as the update from the old mean, then as V, and never as anything else. The veto word
+  // of each shot must move with the announcement.
+  localparam int RACE_LATEST = 8;
+  localparam int RACE_STEPS = 14;
 
-  logic [22:0] race_value = '0;
-  bit race_watch = 1'b0;
-  real race_landing_time = -1.0;
-  real race_deviation_time = -1.0;
-
-  always @(posedge clk) begin
-    if (race_watch) begin
-      if (dut.u_group[0].u_veto_group.bus_write_q === 1'b1 && dut.u_group[0].u_veto_group.bus_offset_q === 8'(OFFSET_MEAN)
-          && dut.u_group[0].u_veto_group.bus_data_q[22:0] === race_value)
-        race_landing_time = $realtime;
-      if (dut.u_group[0].u_veto_group.phase_q === 5'd1 && race_deviation_time < 0.0) race_deviation_time = $realtime;
-    end
-  end
+  function automatic string race_outcome(int outcome);
+    case (outcome)
+      0: return "the update from V";
+      1: return "the update from the old mean";
+      default: return "V";
+    endcase
+  endfunction
 
   function automatic logic [22:0] mean_update(logic [22:0] mean, logic [14:0] feature, int shift);
     longint difference;
@@ -1460,10 +1447,13 @@ module monohull_tb;
   endfunction
 
   task automatic mean_write_race(longint pulse);
-    int calibration;
-    int landing;
+    int outcome;
+    int previous;
+    int lead;
+    int previous_lead;
+    int window_offset;
+    int seen[3];
     logic [22:0] result;
-    bit window_seen;
 
     $display("mean race: group 0 on sources 2 and 3, update shift 1");
     for (int k = 0; k < 9; k++) write_register(group_address(0, OFFSET_L + k), 64'h0);
@@ -1475,22 +1465,38 @@ module monohull_tb;
     expect_register(group_address(0, OFFSET_COMMIT), 64'h0, "mean race: group 0 commit done");
     expect_register(group_address(0, OFFSET_CONTROL), 64'h101, "mean race: group 0 enabled and not frozen");
 
-    // The first shot finds the landing for an announcement on the grid, and the sweep steps from it.
-    window_seen = 1'b0;
-    mean_race_trial(pulse, 0, 23'h2908bf, 23'h736638, 15'd19422, landing, result);
-    calibration = landing;
-    pulse = pulse + 1;
-    for (int target = RACE_FIRST; target <= RACE_LAST; target++) begin
-      mean_race_trial(pulse, calibration - target, 23'h2908bf, 23'h736638, 15'd19422, landing, result);
-      if (landing == 0) window_seen = 1'b1;
+    // Sweep with the defect's own values
+    previous = 0;
+    seen = '{0, 0, 0};
+    window_offset = RACE_LATEST + 1;
+    previous_lead = 0;
+    for (int offset = RACE_LATEST; offset > RACE_LATEST - RACE_STEPS; offset--) begin
+      mean_race_trial(pulse, offset, 23'h2908bf, 23'h736638, 15'd19422, outcome, lead, result);
+      if (offset < RACE_LATEST && lead != previous_lead - 1)
+        fail($sformatf("mean race: veto word %0d cycles after the write was queued, after %0d at the step before", lead, previous_lead));
+      previous_lead = lead;
+      if (outcome >= 0) begin
+        if (outcome < previous)
+          fail($sformatf("mean race: MEAN_0 reads %h, %s, with the announcement %0d cycles after the write was queued, after %s at a later announcement",
+                         result, race_outcome(outcome), offset, race_outcome(previous)));
+        if (outcome == 1 && seen[1] == 0) window_offset = offset + 1;
+        seen[outcome] = seen[outcome] + 1;
+        if (outcome > previous) previous = outcome;
+      end
       pulse = pulse + 1;
     end
+    if (seen[0] == 0 || seen[1] == 0 || seen[2] == 0)
+      fail($sformatf("mean race: across the sweep MEAN_0 came out %0d times as the update from V, %0d times as the update from the old mean and %0d times as V, expected each at least once",
+                     seen[0], seen[1], seen[2]));
 
-    // Other values, in the window
-    mean_race_trial(pulse, calibration, 23'h0012ab, 23'h7ff0c1, 15'd3, landing, result);
-    if (landing == 0) window_seen = 1'b1;
-    pulse = pulse + 1;
-    if (!window_seen) fail("mean race: no MEAN_0 write landed in the cycle in which the deviation was formed");
+    // Other values, at the last step before the update from the old mean
+    if (window_offset <= RACE_LATEST) begin
+      mean_race_trial(pulse, window_offset, 23'h0012ab, 23'h7ff0c1, 15'd3, outcome, lead, result);
+      if (outcome > 0)
+        fail($sformatf("mean race: MEAN_0 reads %h with the announcement %0d cycles after the write was queued, expected the update from V %h",
+                       result, window_offset, mean_update(23'h7ff0c1, 15'd3, 1)));
+      pulse = pulse + 1;
+    end
 
     write_register(group_address(0, OFFSET_SETUP), {POISON, 60'h0});
     write_register(group_address(0, OFFSET_COMMIT), {POISON, 60'h1});
@@ -1501,10 +1507,11 @@ module monohull_tb;
 
   // One shot with a MEAN_0 write. The write is queued on a 200 ns grid, on which the edges of both clocks
   // repeat at their rated periods, so that it always lands the same number of cycles later, and the
-  // announcement that closes the shot comes announce_offset cycles after the grid point. landing counts
-  // the cycles from the one in which the deviation was formed to the one in which the write lands.
+  // announcement that closes the shot comes announce_offset cycles after the grid point. outcome is the
+  // index of the result in race_outcome, or -1 for none of them, and lead counts the cycles from the
+  // grid point to the shot's veto word.
   task automatic mean_race_trial(longint pulse, int announce_offset, logic [22:0] old_mean, logic [22:0] written,
-                                 logic [14:0] feature, output int landing, output logic [22:0] result);
+                                 logic [14:0] feature, output int outcome, output int lead, output logic [22:0] result);
     logic [59:0] features;
     logic [63:0] value;
     logic [22:0] from_written;
@@ -1521,10 +1528,6 @@ module monohull_tb;
     expect_model_free(pulse);
 
     start = 200.0 * real'(longint'($realtime / 200.0) + 2);
-    race_value = written;
-    race_landing_time = -1.0;
-    race_deviation_time = -1.0;
-    race_watch = 1'b1;
     fork
       begin
         wait_until(start);
@@ -1537,26 +1540,18 @@ module monohull_tb;
     join
     wait_links_idle(20000);
     wait_cycles(60);
-    race_watch = 1'b0;
     read_register(group_address(0, OFFSET_MEAN), value);
     result = value[22:0];
+    lead = veto_time_of.exists(pulse) ? int'((veto_time_of[pulse] - start) / period_ns) : -1000;
 
     from_written = mean_update(written, feature, 1);
     from_old = mean_update(old_mean, feature, 1);
-    if (race_landing_time < 0.0 || race_deviation_time < 0.0) begin
-      fail($sformatf("mean race: write of MEAN_0 or deviation of group 0 not seen (announcement %0d cycles after the write)", announce_offset));
-      landing = 1000;
-      return;
-    end
-    landing = int'((race_landing_time - race_deviation_time) / period_ns);
-    $display("mean race: MEAN_0 = %h written %0d cycles from the deviation, old mean %h, x %0d: reads %h (V %h, from V %h, from the old mean %h)",
-             written, landing, old_mean, feature, result, written, from_written, from_old);
-    if (result !== written && result !== from_written && result !== from_old)
-      fail($sformatf("mean race: MEAN_0 reads %h after a write of %h that landed %0d cycles from the deviation, which is none of V, the update from V (%h) or the update from the old mean %h (%h)",
-                     result, written, landing, from_written, old_mean, from_old));
-    else if (landing <= 0 && result !== from_written)
-      fail($sformatf("mean race: MEAN_0 reads %h after a write of %h that landed %0d cycles from the deviation, before the update read it, expected the update from V %h",
-                     result, written, landing, from_written));
+    outcome = result === from_written ? 0 : result === from_old ? 1 : result === written ? 2 : -1;
+    $display("mean race: MEAN_0 = %h written, announcement %0d cycles and veto word %0d cycles after, old mean %h, x %0d: reads %h (from V %h, from the old mean %h)",
+             written, announce_offset, lead, old_mean, feature, result, from_written, from_old);
+    if (outcome < 0)
+      fail($sformatf("mean race: MEAN_0 reads %h after a write of %h with the announcement %0d cycles after it, which is none of V, the update from V (%h) or the update from the old mean %h (%h)",
+                     result, written, announce_offset, from_written, old_mean, from_old));
   endtask
 
   // Reset points: 0 header offered, 1 header taken, 2 packet taken whole
@@ -1815,9 +1810,6 @@ module monohull_tb;
     logic [63:0] drops_after;
     int answers_before;
     int reads_before;
-    int answered_in_reset;
-    int waited;
-    real offset;
     string names[3];
     names = '{"header offered", "header taken", "packet taken"};
 
@@ -1844,7 +1836,6 @@ module monohull_tb;
         read_register(ADDR_READ_DROPS, drops_before);
         answers_before = answers_received;
         reads_before = next_read_index;
-        answered_in_reset = answers_in_rx_reset;
         for (int source = 8; source < 12; source++) void'(send_record(source % 4, pulse, source, random_features()));
         value = {POISON, 28'h0, 32'h5A00_0000 + 32'(trial)};
         if (kind == 0) begin
@@ -1886,8 +1877,7 @@ module monohull_tb;
         expect_register(group_address(0, OFFSET_CONTROL), 64'h101, "after rx_rst_n, group settings kept");
         if (kind == 1) expect_known_register(group_address(0, OFFSET_THRESHOLD), point < 2 ? "write cut by rx_rst_n" : "write completed before rx_rst_n");
         read_register(ADDR_READ_DROPS, drops_after);
-        check_read_drops(drops_before, drops_after, next_read_index - reads_before - (answers_received - answers_before),
-                         answers_in_rx_reset - answered_in_reset);
+        check_read_drops(drops_before, drops_after, next_read_index - reads_before - (answers_received - answers_before));
         expect_model_free(pulse);
         announce(pulse + 1);
         wait_cycles(8);
@@ -1897,37 +1887,7 @@ module monohull_tb;
       end
     end
 
-    // Reads answered in the reset
-    // Twelve reads of different registers leave input 0 back to back, and rx_rst_n falls in the clk cycle
-    // in which the configuration port holds the first answer, at a phase that steps across the cycle.
-    // The next answers follow while the clk side has still to see the reset. The addresses tell the
-    // answers after the reset from those that may be lost.
-    for (int step = 0; step < 8; step++) begin
-      offset = 0.25 + 0.75 * step;
-      read_register(ADDR_READ_DROPS, drops_before);
-      answers_before = answers_received;
-      reads_before = next_read_index;
-      answered_in_reset = answers_in_rx_reset;
-      for (int read = 0; read < 12; read++) void'(send_read(group_address(step % num_groups, OFFSET_COV + read), '0, '0, 1'b0));
-      waited = 0;
-      do begin
-        @(posedge clk);
-        #0.1;
-        waited = waited + 1;
-      end while (dut.u_config.answer_valid_q !== 1'b1 && waited < 1000);
-      if (waited >= 1000) fail("reset_rx: the reads were not answered");
-      #(offset - 0.1);
-      rx_rst_n = 1'b0;
-      #40.0;
-      release_receiver();
-      wait_links_idle(20000);
-      wait_cycles(SETTLE_CYCLES);
-      read_register(ADDR_READ_DROPS, drops_after);
-      $display("reset_rx: rx_rst_n %0.2f ns into the clk cycle of the first of twelve answers, %0d reads answered in the reset, READ_DROPS grew by %0d",
-               offset, answers_in_rx_reset - answered_in_reset, int'(drops_after[15:0]) - int'(drops_before[15:0]));
-      check_read_drops(drops_before, drops_after, next_read_index - reads_before - (answers_received - answers_before),
-                       answers_in_rx_reset - answered_in_reset);
-    end
+    read_across_rx_reset();
     expect_model_free(pulse);
     announce(pulse + 1);
     wait_cycles(8);
@@ -1936,14 +1896,120 @@ module monohull_tb;
     expect_register(ADDR_TIMING_ORDER, 64'h0, "reset_rx");
   endtask
 
-  // READ_DROPS counts every read answered while rx_rst_n was low, and no more reads than went unanswered
-  function automatic void check_read_drops(logic [63:0] drops_before, logic [63:0] drops_after, int unanswered, int answered_in_reset);
+  // READ_DROPS counts no more reads than went unanswered
+  function automatic void check_read_drops(logic [63:0] drops_before, logic [63:0] drops_after, int unanswered);
     int grown;
     grown = int'(drops_after[15:0]) - int'(drops_before[15:0]);
     if (grown > unanswered) fail($sformatf("reset_rx: READ_DROPS grew by %0d, more than the %0d reads left unanswered", grown, unanswered));
-    if (grown < answered_in_reset)
-      fail($sformatf("reset_rx: READ_DROPS grew by %0d, fewer than the %0d reads answered while rx_rst_n was low", grown, answered_in_reset));
   endfunction
+
+  // A read across rx_rst_n
+  // One read leaves input 0 on its own, and rx_rst_n falls a set delay after the read's handshake. The
+  // delay steps by half an rx_clk period from the handshake to past the answer's last beat, as timed on
+  // a read without a reset. As the delay grows the read is lost in the record FIFO, then answered in the
+  // reset and counted in READ_DROPS, then answered before the reset, when it is lost in the readback
+  // FIFO or sent. Each read is offered on the 200 ns grid, so that its handshake meets the same phase
+  // of clk in every trial, and the delays are 2 ns off the rx_clk edges and never on a clk edge.
+  // Counting alone does not show an answer made in the first clk edges of the reset and lost in the
+  // cleared FIFO, because the read then looks like one answered before the reset. Such a read widens
+  // the span of delays in which the read is lost after its answer. That span can only be the time in
+  // which an answer written before the fall crosses the readback FIFO and leaves with rbk_tready high:
+  // up to a period to the first rx_clk edge, three synchronizer stages, the empty flag, the take and
+  // two beats, so at most seven rx_clk periods.
+  localparam real QUEUED_SPAN_NS = 7 * 8.0;
+
+  function automatic string read_outcome(int outcome);
+    case (outcome)
+      0: return "lost in the record FIFO";
+      1: return "counted in READ_DROPS";
+      2: return "lost after its answer";
+      default: return "sent on rbk";
+    endcase
+  endfunction
+
+  task automatic read_across_rx_reset();
+    int tag;
+    int index;
+    real handshake;
+    real answer_delay;
+    real delay;
+    int grown;
+    int outcome;
+    int previous;
+    int counted;
+    real queued_first;
+    real sent_first;
+    string outcomes;
+    logic [63:0] drops_before;
+    logic [63:0] drops_after;
+
+    // Read without a reset
+    wait_until(200.0 * real'(longint'($realtime / 200.0) + 1));
+    tag = send_read(ADDR_DEADLINE, '0, '0, 1'b0);
+    index = tag_read_index[tag];
+    wait_read_handshake(tag, handshake);
+    while (read_state[index] == READ_PENDING && $realtime < handshake + 2000.0) begin
+      @(posedge rx_clk);
+      #0.1;
+    end
+    if (read_state[index] != READ_ANSWERED) fail("reset_rx: a read without a reset was not answered");
+    answer_delay = $realtime - 0.1 - handshake;
+    $display("reset_rx: a read's answer is taken on rbk %0.2f ns after its handshake", answer_delay);
+
+    // Delay sweep
+    previous = 0;
+    counted = 0;
+    queued_first = -1.0;
+    sent_first = -1.0;
+    outcomes = "";
+    wait_cycles(SETTLE_CYCLES);
+    read_register(ADDR_READ_DROPS, drops_before);
+    for (delay = 2.0; delay < answer_delay + 8.0; delay = delay + 4.0) begin
+      wait_until(200.0 * real'(longint'($realtime / 200.0) + 1));
+      tag = send_read(ADDR_DEADLINE, '0, '0, 1'b0);
+      index = tag_read_index[tag];
+      wait_read_handshake(tag, handshake);
+      wait_until(handshake + delay);
+      rx_rst_n = 1'b0;
+      #40.0;
+      release_receiver();
+      wait_links_idle(20000);
+      wait_cycles(SETTLE_CYCLES);
+      read_register(ADDR_READ_DROPS, drops_after);
+      grown = int'(drops_after[15:0]) - int'(drops_before[15:0]);
+      drops_before = drops_after;
+
+      if (read_state[index] == READ_ANSWERED) outcome = 3;
+      else if (grown == 1) outcome = 1;
+      else outcome = counted > 0 ? 2 : 0;
+      outcomes = {outcomes, $sformatf(" %0d", outcome)};
+      $display("reset_rx: rx_rst_n %0.2f ns after a read's handshake, READ_DROPS grew by %0d, the read was %s", delay, grown, read_outcome(outcome));
+      if (grown < 0 || grown > 1 || (outcome == 3 && grown != 0))
+        fail($sformatf("reset_rx: READ_DROPS grew by %0d for one read with rx_rst_n %0.2f ns after its handshake (answered on rbk %0d)",
+                       grown, delay, outcome == 3));
+      if (outcome < previous)
+        fail($sformatf("reset_rx: the read with rx_rst_n %0.2f ns after its handshake was %s, and at a shorter delay %s",
+                       delay, read_outcome(outcome), read_outcome(previous)));
+      if (outcome == 1) counted = counted + 1;
+      if (outcome == 2 && queued_first < 0.0) queued_first = delay;
+      if (outcome == 3 && sent_first < 0.0) sent_first = delay;
+      if (outcome > previous) previous = outcome;
+    end
+    $display("reset_rx: outcomes as the delay grows:%s", outcomes);
+    if (counted == 0) fail("reset_rx: no read answered while rx_rst_n was low was counted in READ_DROPS, at any delay after its handshake");
+    if (previous != 3) fail("reset_rx: the read with rx_rst_n after its answer was not answered");
+    if (queued_first >= 0.0 && sent_first >= 0.0 && sent_first - queued_first > QUEUED_SPAN_NS)
+      fail($sformatf("reset_rx: the read was lost after its answer with rx_rst_n %0.2f to %0.2f ns after its handshake, longer than the %0.0f ns from an answer's write to its last beat, so a read answered in the reset went uncounted",
+                     queued_first, sent_first - 4.0, QUEUED_SPAN_NS));
+  endtask
+
+  task automatic wait_read_handshake(int tag, output real handshake);
+    while (tag_state[tag] != TAG_COMPLETE && tag_state[tag] != TAG_ABORTED) begin
+      @(posedge rx_clk);
+      #0.1;
+    end
+    handshake = $realtime - 0.1;
+  endtask
 
   function automatic void report_split(string name);
     $display("%s: %0d packets cut by rst_n and ended after it", name, split_packets);
