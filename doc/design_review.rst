@@ -286,7 +286,7 @@ clock-gating plan, and R30 to R35 after layout 15, in the resets and the mean up
        and ``u_rbk_write_rst_sync``). ``recN_tready`` is the inverse of the full flag, which that reset
        sets, and an answer made in the reset finds the FIFO full and is counted. A one-bit packet tracker,
        cleared only by ``rx_rst_n``, keeps the rest of a half-taken packet discarded after a core reset.
-     - ``test=reset_core`` (rst_n at 16 phases of ``rx_clk`` with all four inputs in mid-packet), ``test=reset_rx`` (READ_DROPS), ``test=reset_min``
+     - ``test=reset_core`` (rst_n at 16 phases of ``rx_clk`` with all four inputs in mid-packet), ``test=reset_rx`` (one read with ``rx_rst_n`` at 30 delays after it, whose outcomes must come in order and must not be lost after the answer for longer than an answer takes to leave), ``test=reset_min``
    * - R32
      - moderate
      - A MEAN_i write that lands after the deviations are formed (phase 1) and before the update reads
@@ -296,7 +296,7 @@ clock-gating plan, and R30 to R35 after layout 15, in the resets and the mean up
      - Each veto group keeps its features beside the deviations, and the update forms 256 x - m from
        the mean as it stands when it is read. The case above now ends at 0x5fa21c, the update from the
        written value.
-     - ``test=readback_stall`` (MEAN_0 written at each cycle across a close)
+     - ``test=readback_stall`` (MEAN_0 written with the close stepped one cycle a trial, whose outcomes must be the update from the written value, then from the old mean, then the written value)
    * - R33
      - moderate
      - A write-side reset alone reaches the pointer flops before ``wr_full_q``. With write pointer 10
