@@ -123,7 +123,10 @@ The measured column comes from synthesis at three groups (``make synth cells`` a
 The plan came to about 126,000 cells at six groups and about 81,000 at three. Synthesis at three
 groups gives 117,672 cells, which include the 16 SRAMs and 1,490 cells of glue logic at the top level.
 They hold 23,855 registers, against about 28,500 planned, and 165 clock gates. The standard cells
-take 2,067,605 um2 and the SRAMs 1,490,889 um2.
+take 2,067,605 um2 and the SRAMs 1,490,889 um2. These are the figures of RTL freeze, as is the table
+above. The mended resets and mean update (commit f73384a, ``make synth cells``) give 117,667 cells
+with 24,265 registers and 168 clock gates in 2,084,569 um2: the veto groups hold 71,718 cells with
+their kept features, and the four record FIFOs 13,621.
 
 Two units grew far beyond their plan. A veto group is about 60% larger than planned. The shot
 controller is about seven times larger, because it holds 32 pulse IDs of 48 bits, shifts them on
