@@ -1300,6 +1300,111 @@ module monohull_tb;
     expect_register(ADDR_TIMING_OVERRUN, 64'h0, "late race");
     expect_register(ADDR_TIMING_ORDER, 64'h0, "late race");
     for (int link = 0; link < 4; link++) expect_register(ADDR_REJECTED + 16'(link), 64'h0, "late race: nothing rejected");
+    held_record_fill();
+    reject_burst();
+  endtask
+
+  // Record FIFOs filled behind held records
+  // Every input gets twelve records of shots not yet announced, which it must hold, so its FIFO fills past
+  // its eight entries. Record n goes to input n % 4 as source n % NUM_GROUPS of the n / NUM_GROUPS-th shot
+  // after the last announced one. Each source of each shot is then sent once, and a record that a FIFO
+  // loses or overwrites leaves its source missing in a veto word.
+  localparam int FILL_RECORDS = 12;
+
+  function automatic int tags_complete(int tags[$]);
+    int count;
+    count = 0;
+    foreach (tags[index]) if (tag_state[tags[index]] == TAG_COMPLETE) count = count + 1;
+    return count;
+  endfunction
+
+  task automatic held_record_fill();
+    longint pulse;
+    int shots;
+    int tags[4][$];
+    int taken_at_stall[4];
+    int edges;
+    bit settled;
+    logic [63:0] late_before;
+
+    wait_links_idle(2000);
+    wait_cycles(SETTLE_CYCLES);
+    read_register(ADDR_LATE_RECORDS, late_before);
+    pulse = last_accepted;
+    shots = (4 * FILL_RECORDS + num_groups - 1) / num_groups;
+    for (int record = 0; record < 4 * FILL_RECORDS; record++)
+      tags[record % 4].push_back(send_record(record % 4, pulse + 1 + record / num_groups, record % num_groups, random_features()));
+
+    // Back-pressure while the records are held
+    taken_at_stall = '{-1, -1, -1, -1};
+    edges = 0;
+    do begin
+      @(posedge rx_clk);
+      #0.1;
+      edges = edges + 1;
+      settled = 1'b1;
+      for (int link = 0; link < 4; link++) begin
+        if (taken_at_stall[link] < 0 && link_wait_now[link] > 0) taken_at_stall[link] = tags_complete(tags[link]);
+        if (link_wait_now[link] < 16 && tags_complete(tags[link]) < FILL_RECORDS) settled = 1'b0;
+      end
+    end while (!settled && edges < 2000);
+    $display("FIFO fill: records taken before recN_tready fell %0d %0d %0d %0d, of %0d held on each input",
+             taken_at_stall[0], taken_at_stall[1], taken_at_stall[2], taken_at_stall[3], FILL_RECORDS);
+    for (int link = 0; link < 4; link++) begin
+      if (taken_at_stall[link] < 0)
+        fail($sformatf("FIFO fill: input %0d took all %0d held records without lowering rec%0d_tready", link, FILL_RECORDS, link));
+      else if (taken_at_stall[link] < 8)
+        fail($sformatf("FIFO fill: rec%0d_tready fell after %0d held records, the input must hold at least eight", link, taken_at_stall[link]));
+    end
+
+    // Release one shot at a time
+    expect_model_free(pulse);
+    for (int shot = 1; shot <= shots; shot++) begin
+      announce(pulse + shot);
+      wait_cycles(SETTLE_CYCLES);
+      expect_model_free(pulse + shot);
+    end
+    announce(pulse + shots + 1);
+    wait_cycles(8);
+    wait_links_idle(2000);
+    for (int link = 0; link < 4; link++) begin
+      if (tags_complete(tags[link]) != FILL_RECORDS)
+        fail($sformatf("FIFO fill: input %0d took %0d of its %0d records after the shots were announced", link, tags_complete(tags[link]), FILL_RECORDS));
+    end
+    expect_register(ADDR_LATE_RECORDS, late_before, "FIFO fill: no held record late");
+    expect_register(ADDR_OUT_OF_WINDOW, 64'h0, "FIFO fill: no record out of window");
+  endtask
+
+  // Rejected packets back to back
+  // Eight one-beat packets of unknown types leave every input on consecutive rx_clk edges. The FIFO is
+  // empty before them and holds eight packets before tready may fall, so none of them waits.
+  localparam int BURST_PACKETS = 8;
+
+  task automatic reject_burst();
+    logic [63:0] count_before[4];
+    logic [63:0] count_after;
+    int grown;
+
+    wait_links_idle(2000);
+    for (int link = 0; link < 4; link++) read_register(ADDR_REJECTED + 16'(link), count_before[link]);
+    wait_cycles(SETTLE_CYCLES);
+    link_wait_max = '{0, 0, 0, 0};
+    for (int packet = 0; packet < BURST_PACKETS; packet++) begin
+      for (int link = 0; link < 4; link++)
+        void'(send_other(link, {4'(packet == 0 ? 0 : 4 + packet), 44'h0, 16'(packet)}, 64'h0, 1));
+    end
+    wait_links_idle(2000);
+    wait_cycles(SETTLE_CYCLES);
+
+    for (int link = 0; link < 4; link++) begin
+      if (link_wait_max[link] != 0)
+        fail($sformatf("reject burst: rec%0d_tready fell within %0d packets sent into an empty input", link, BURST_PACKETS));
+      read_register(ADDR_REJECTED + 16'(link), count_after);
+      grown = int'(16'(count_after[15:0] - count_before[link][15:0]));
+      if (grown != BURST_PACKETS)
+        fail($sformatf("reject burst: REJECTED_%0d grew by %0d after %0d back-to-back packets of unknown type, expected %0d",
+                       link, grown, BURST_PACKETS, BURST_PACKETS));
+    end
   endtask
 
   function automatic void expect_late_race_word(longint pulse, int records, int single_source);
