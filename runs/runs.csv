@@ -31,3 +31,5 @@ release-1.0.1-a0,2026-12-25,c25dfa5,whole sign-off with release bars,3,117656,0.
 release-1.0.1-b0,2026-12-25,c25dfa5,whole sign-off with release bars,3,117455,0.041,,0,0.068,,0,2717740,same clone; make signoff-b0 PASS with 30 checks then --release PASS with 31; same four spare gates; bench with the STATUS.LATE tie-break and resets across a late event
 c0-layout-1,2026-12-25,c25dfa5,sign-off in parts,3,106182,-0.013,,,0.081,2,0,,C0 on A0's outline; 92.09 mW; setup missed on a veto group path with slow nand4 edges (+0.18 ns in the flow); rx_rst_n without a port buffer; mutants 25 of 30; seeds 2 to 5 over by 0 0 1 0 tracks
 c0-layout-2,2026-12-25,4771e66,whole sign-off,3,106182,0.023,,0,0.081,2,0,2662200,SIGNOFF PASS with 30 checks and 92.08 mW against the 110 mW goal; setup touch-up aims 0.25 ns; rx_rst_n buffered by the routed ECO; mutants 27 of 30; footprint equal to A0's
+layout-16,2026-12-26,f73384a,whole sign-off,3,117667,0.121,,0,0.118,3,0,2720118,mended resets and mean update on the die kept from RTL freeze; respin reserve 0.5 ns; every check passed but mutants (24 of 30); 26 of 30 with the tests of 72ec549 in a partial run; 153.58 mW
+layout-16-b0,2026-12-26,f73384a,whole sign-off,3,117664,0.121,,0,0.118,,0,2720118,B0 ECO on layout 16 with the same four spare gates; empty base-layer XOR; proved; every check passed but mutants (24 of 30); the first B0 without the reserve missed setup by 0.009 ns on group 2's verdict input
