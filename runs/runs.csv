@@ -33,3 +33,4 @@ c0-layout-1,2026-12-25,c25dfa5,sign-off in parts,3,106182,-0.013,,,0.081,2,0,,C0
 c0-layout-2,2026-12-25,4771e66,whole sign-off,3,106182,0.023,,0,0.081,2,0,2662200,SIGNOFF PASS with 30 checks and 92.08 mW against the 110 mW goal; setup touch-up aims 0.25 ns; rx_rst_n buffered by the routed ECO; mutants 27 of 30; footprint equal to A0's
 layout-16,2026-12-26,f73384a,whole sign-off,3,117667,0.121,,0,0.118,3,0,2720118,mended resets and mean update on the die kept from RTL freeze; respin reserve 0.5 ns; every check passed but mutants (24 of 30); 26 of 30 with the tests of 72ec549 in a partial run; 153.58 mW
 layout-16-b0,2026-12-26,f73384a,whole sign-off,3,117664,0.121,,0,0.118,,0,2720118,B0 ECO on layout 16 with the same four spare gates; empty base-layer XOR; proved; every check passed but mutants (24 of 30); the first B0 without the reserve missed setup by 0.009 ns on group 2's verdict input
+c0-layout-3,2026-12-26,f68d1de,whole sign-off,3,107010,0.062,,0,0.114,1,0,2690683,C0 on the mended RTL and A0's outline; FAIL with 28 checks passed; 88.67 mW against the 110 mW goal; mutants 27 of 30 with the tests of 72ec549
