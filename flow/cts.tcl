@@ -20,14 +20,41 @@ repair_design
 build_clock_trees -sink_clustering_size 8
 set ::clock_tree_built 1
 
+# Roots beside their ports
+# The builder puts a tree's root buffer at the middle of its sinks, and the wire
+# from the port to it is driven by no cell. On C0 layout 3 clk's root stood 879 um
+# from the port, and that wire broke the antenna rule on Metal5 (ratio 264.94
+# against 200); A0's stood 159 um away and passed. A root that is its port's
+# only load and stands farther than 200 um from it is moved beside the port, so that its own output carries the long wire.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set root_reach [expr {200 * $dbu}]
+foreach clock {clk rx_clk} {
+  set port [$block findBTerm $clock]
+  set pin_box [[lindex [$port getBPins] 0] getBBox]
+  set loads [lmap iterm [[$port getNet] getITerms] {expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]}}]
+  if {[llength $loads] != 1} {
+    puts "cts: the $clock port drives [llength $loads] pins, and no root is moved"
+    continue
+  }
+  set root [[lindex $loads 0] getInst]
+  set box [$root getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+  puts [format "cts: %s root %s stands %.0f um from its port" $clock [$root getName] [expr {double($distance) / $dbu}]]
+  if {$distance > $root_reach} {
+    $root setLocation [expr {$pin_x - [$box dx] / 2}] [expr {$pin_y - [$box dy] / 2}]
+    puts "cts: moved $clock's root beside its port"
+  }
+}
+
 # Leaf buffers beside their sinks
 # The tree builder leaves about 220 leaf buffers, most of them the source select's,
 # up to 450 um from their registers, out in the channels, and the routed leaf wires
 # then pass 150 ps of clock slew at the typical corner. A leaf buffer that stands
 # farther than 100 um from the middle of its registers is moved there, into the
 # group that most of them belong to, so that the repairs keep it there.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set leaf_reach [expr {100 * $dbu}]
 set moved_leaves 0
 foreach inst [$block getInsts] {

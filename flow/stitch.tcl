@@ -203,16 +203,49 @@ foreach inst [$block getInsts] {
   dict set clock_of_flop $inst $clock
 }
 
-# The first stage of a synchronizer takes its data straight from a flop of the
-# other clock. A chain must not end on one.
-proc first_stage {inst} {
+# A synchronizer stage: its D comes straight from a flop of the other clock or
+# from a tie cell (the first stage of a data or a reset synchronizer), or
+# straight from an earlier stage of its own clock. A chain must not end on a
+# stage that feeds a later one, since the scan output would then load a stage
+# that may feed only the next: on C0 layout 3 chain 0 ended on a middle stage,
+# and the crossings check failed. A last stage, or a spare flop, may end one.
+proc synchronizer_stage {inst {depth 0}} {
   set net [[$inst findITerm D] getNet]
   if {$net eq "NULL"} {
     return 0
   }
   set driver [driver_inst $net]
-  return [expr {$driver ne "NULL" && [dict exists $::clock_of_flop $driver]
-                && [dict get $::clock_of_flop $driver] ne [dict get $::clock_of_flop $inst]}]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  if {[string match sg13g2_tie* [[$driver getMaster] getName]]} {
+    return 1
+  }
+  if {![dict exists $::clock_of_flop $driver]} {
+    return 0
+  }
+  if {[dict get $::clock_of_flop $driver] ne [dict get $::clock_of_flop $inst]} {
+    return 1
+  }
+  return [expr {$depth < 4 && [synchronizer_stage $driver [expr {$depth + 1}]]}]
+}
+
+proc feeds_stage {inst} {
+  set net [[$inst findITerm Q] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "D" && [dict exists $::clock_of_flop $load] && [synchronizer_stage $load]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc early_stage {inst} {
+  return [expr {[synchronizer_stage $inst] && [feeds_stage $inst]}]
 }
 
 # Chains per clock
@@ -269,9 +302,9 @@ dict for {clock members} $flops {
     set slice [lrange $by_x [expr {$chain * $count / $share}] [expr {($chain + 1) * $count / $share - 1}]]
     set half [expr {[llength $slice] / 2}]
     set order [concat [snake [lrange $slice 0 [expr {$half - 1}]] 1] [snake [lrange $slice $half end] 0]]
-    for {set index [expr {[llength $order] - 1}]} {$index >= 0 && [first_stage [lindex $order $index]]} {incr index -1} {}
+    for {set index [expr {[llength $order] - 1}]} {$index >= 0 && [early_stage [lindex $order $index]]} {incr index -1} {}
     if {$index < 0} {
-      error "chain $chain of $clock holds only first stages of synchronizers"
+      error "chain $chain of $clock holds only first and middle stages of synchronizers"
     }
     set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
     lappend chains [list [lindex [location [lindex $order 0]] 0] $clock $order]
