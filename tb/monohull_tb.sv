@@ -174,6 +174,13 @@ module monohull_tb;
   int rx_edges = 0;
   int core_release_cycle = 0;
 
+  // recN_tready after both pins are high again: the interface states that it rises five or six rx_clk
+  // edges after them. So it is low at the first five edges, and with every record FIFO emptied by the
+  // reset it is high on all four inputs at the seventh. Counted from the later pin's rise; -1 while a
+  // pin is low.
+  int both_high_edges = -1;
+  int release_checks = 0;
+
   // Packet bookkeeping, by tag
   int next_tag = 1;
   int tag_kind[int];
@@ -296,6 +303,9 @@ module monohull_tb;
 
   always @(posedge rst_n) released_edges = 0;
 
+  always @(negedge rst_n or negedge rx_rst_n) both_high_edges = -1;
+  always @(posedge rst_n or posedge rx_rst_n) if (rst_n === 1'b1 && rx_rst_n === 1'b1) both_high_edges = 0;
+
   always @(negedge rx_rst_n) begin
     rx_side_reset = 1'b1;
     rx_edges = 0;
@@ -324,6 +334,7 @@ module monohull_tb;
       if (rx_side_reset && rx_edges >= (test_mode === 1'b1 ? 1 : 2)) rx_side_reset = 1'b0;
     end
     check_tready();
+    check_tready_release();
     links_posedge();
     if (rst_n === 1'b1 && released_edges < 2) released_edges = released_edges + 1;
     if (!receiver_in_carried_reset()) carried_reset = 1'b0;
@@ -356,6 +367,18 @@ module monohull_tb;
                      rec_tready, $realtime - core_fall_time, rec_tvalid));
     else if (receiver_in_carried_reset())
       fail($sformatf("recN_tready %b high at rx_clk edge %0d after rst_n rose, in the carried core reset", rec_tready, released_edges + 1));
+  endfunction
+
+  // Ready after both pins rise, sampled before this edge's handshakes
+  function automatic void check_tready_release();
+    if (both_high_edges < 0 || both_high_edges >= 8) return;
+    both_high_edges = both_high_edges + 1;
+    if (!checks_on || test_mode === 1'b1) return;
+    if (both_high_edges <= 5 && rec_tready !== 4'b0000)
+      fail($sformatf("recN_tready %b high at rx_clk edge %0d after both reset pins rose, before the fifth", rec_tready, both_high_edges));
+    if (both_high_edges == 7 && rec_tready !== 4'b1111)
+      fail($sformatf("recN_tready %b at rx_clk edge 7 after both reset pins rose, not high on every emptied input", rec_tready));
+    if (both_high_edges == 7) release_checks = release_checks + 1;
   endfunction
 
   // Link sources
@@ -2118,6 +2141,7 @@ module monohull_tb;
 
   function automatic void report_split(string name);
     $display("%s: %0d packets cut by rst_n and ended after it", name, split_packets);
+    $display("%s: recN_tready checked over the first seven rx_clk edges after %0d releases of the reset pins", name, release_checks);
   endfunction
 
   // Resets at the minimum length
