@@ -313,7 +313,10 @@ clock-gating plan, and R30 to R35 after layout 15, in the resets and the mean up
        0.13 ns before the read side's release.
      - ``u_rec_write_rst_sync`` has four stages. ``recN_tready`` then rises five or six ``rx_clk`` edges
        after the pins, which covers the read side while ``clk`` runs at least as fast as ``rx_clk``.
-     - A sweep of both clock phases in a simulation of the reset wiring made for the review, which is not kept. The bench checks ``recN_tready`` at the first two edges after the rise only
+     - A sweep of both clock phases in a simulation of the reset wiring made for the review, which is not
+       kept. The bench checks ``recN_tready`` at the first seven ``rx_clk`` edges after both pins rise
+       (low at the first five, high on every input at the seventh), over 39 releases in ``reset_core`` and
+       49 in ``reset_min``; with two stages or six it fails
    * - R35
      - minor
      - A source that offers a beat at the ``rx_clk`` edge at which ``rst_n`` falls sees ``recN_tready``
