@@ -143,6 +143,87 @@ global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 route_changes $places $results/9_eco_drc.rpt
 
+# Setup after the last electrical repair
+# A buffer that the electrical repair puts on a read path can undo the touch-up: on C0 layout 4 one
+# at an SRAM's data output, for the pin's 0.06 pF limit, left two capture registers at -0.08 ns. While
+# setup misses on the routed wires, the touch-up and then the electrical repair run once more, at most
+# twice. A layout that meets setup here skips them.
+# Each round first takes out buffer clumps on the failing paths: a buffer that another buffer within 10 um
+# drives alone, and that drives one pin within 20 um. The earlier repairs left such clumps, up to seven
+# buf_1 in a row beside a register; on C0 layout 4 one stood in front of each capture register that
+# missed, after a 700 um wire from the SRAM's output buffer, and cost about 0.1 ns a buffer. The repairs
+# do not take them out on routed wires.
+proc buffer_clumps {} {
+  set block [ord::get_db_block]
+  set reach [expr {10 * [$block getDbUnitsPerMicron]}]
+  set clumps {}
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    if {$input eq "NULL" || $output eq "NULL" || [llength [$input getBTerms]] || [llength [$output getBTerms]]
+        || [llength [$input getITerms]] != 2 || [llength [$output getITerms]] != 2 || [$input getSigType] eq "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set load ""
+    foreach iterm [$input getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver [$iterm getInst]
+      }
+    }
+    foreach iterm [$output getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        set load [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || $load eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    lassign [$driver getLocation] driver_x driver_y
+    lassign [$load getLocation] load_x load_y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $reach || abs($x - $load_x) + abs($y - $load_y) > 2 * $reach} {
+      continue
+    }
+    if {[get_property [get_pins [$inst getName]/X] slack_max] < 0} {
+      lappend clumps [list $inst $driver]
+    }
+  }
+  return $clumps
+}
+
+for {set round 1} {$round <= 2 && [sta::worst_slack -max] < 0} {incr round} {
+  puts [format "eco: setup round %d from a worst slack of %.3f ns" $round [sta::worst_slack -max]]
+  set places [cell_places]
+  global_route -start_incremental
+  set clumps [buffer_clumps]
+  if {[llength $clumps]} {
+    set count [llength [[ord::get_db_block] getInsts]]
+    set drivers [lsort -unique [lmap clump $clumps {[lindex $clump 1] getName}]]
+    remove_buffers {*}[lmap clump $clumps {[lindex $clump 0] getName}]
+    if {[llength [[ord::get_db_block] getInsts]] != $count - [llength $clumps]} {
+      error "eco: removing [llength $clumps] clumped buffers took [expr {$count - [llength [[ord::get_db_block] getInsts]]}] cells"
+    }
+    foreach name $drivers {
+      set driver [[ord::get_db_block] findInst $name]
+      if {$driver ne "NULL" && [set net [[$driver findITerm X] getNet]] ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "eco: removed [llength $clumps] clumped buffers on failing paths"
+  }
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  repair_timing -hold -hold_margin 0.05
+  route_changes $places $results/9_eco_setup_drc.rpt
+  set places [cell_places]
+  global_route -start_incremental
+  repair_design -slew_margin 20 -cap_margin 20
+  route_changes $places $results/9_eco_drc.rpt
+}
+
 # Input ports without a buffer
 # The port buffers skip a port whose net a reset tree holds, and a later repair buffers such a port only
 # where its load calls for it. On C0 layout 1, rx_rst_n drove a mux, a reset pin and a buffer itself. Each
