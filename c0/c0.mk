@@ -11,9 +11,12 @@ C0_RTL = $(addprefix $(C0_SOURCE)/,$(RTL))
 # A0's die, so that the chip's floorplan and the LEF footprint stay as they are
 C0_OUTLINE := 3238.08,2646.00
 
-# The routed setup touch-up aims 0.25 ns past zero: on C0 layout 1 a veto group's path through slow
-# nand4 edges read +0.18 ns in the flow and -0.013 ns at sign-off.
-C0_SETUP_MARGIN := 0.25
+# The routed setup touch-up aims 0.35 ns past zero. Paths through slow edges read further apart in the
+# flow's timer (nominal RC) and at sign-off (maximum RC), and more so on long wires: on C0 layout 1 a
+# veto group's path through a nand4 read +0.18 ns in the flow and -0.013 ns at sign-off, and on C0
+# layout 4, with an aim of 0.25 ns, group 0's read data path through a nand4 and a nand2 that drives
+# 0.17 pF read +0.243 ns in the flow and -0.0035 ns at sign-off.
+C0_SETUP_MARGIN := 0.35
 
 # Patched copy
 # B0's patches go first, since C0 takes both of its changes, then every c0/*.patch in sorted order.
