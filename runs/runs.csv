@@ -34,3 +34,7 @@ c0-layout-2,2026-12-25,4771e66,whole sign-off,3,106182,0.023,,0,0.081,2,0,266220
 layout-16,2026-12-26,f73384a,whole sign-off,3,117667,0.121,,0,0.118,3,0,2720118,mended resets and mean update on the die kept from RTL freeze; respin reserve 0.5 ns; every check passed but mutants (24 of 30); 26 of 30 with the tests of 72ec549 in a partial run; 153.58 mW
 layout-16-b0,2026-12-26,f73384a,whole sign-off,3,117664,0.121,,0,0.118,,0,2720118,B0 ECO on layout 16 with the same four spare gates; empty base-layer XOR; proved; every check passed but mutants (24 of 30); the first B0 without the reserve missed setup by 0.009 ns on group 2's verdict input
 c0-layout-3,2026-12-26,f68d1de,whole sign-off,3,107010,0.062,,0,0.114,1,0,2690683,C0 on the mended RTL and A0's outline; FAIL with 28 checks passed; 88.67 mW against the 110 mW goal; mutants 27 of 30 with the tests of 72ec549
+layout-16-final,2026-12-26,72a4a93,whole sign-off,3,117667,0.121,,0,0.118,3,0,2720118,A0 layout 16 unchanged with the bench of 1e69bf1 (recN_tready over seven edges after a release); SIGNOFF PASS with 29 checks; mutants 26 of 30 and 19 of 20; 153.58 mW
+layout-16-b0-final,2026-12-26,43dd702,whole sign-off,3,117664,0.121,,0,0.118,,0,2720118,B0 ECO on layout 16 again with the same four spare gates; empty base-layer XOR; SIGNOFF PASS with 30 checks; mutants 26 of 30 and 19 of 20
+c0-layout-4,2026-12-26,d6e88de,whole sign-off (stopped after slack),3,107010,-0.0035,,-0.0035,,2,0,,clk root beside its port and no chain end on an early synchronizer stage: antenna and crossings pass; setup missed by 0.0035 ns on group 0's read data path that the flow read at +0.243 ns; run stopped
+c0-layout-5,2026-12-26,c305786,whole sign-off,3,107010,0.303,,0,0.110,2,0,2707150,C0 with the routed touch-up aiming 0.35 ns; SIGNOFF PASS with 30 checks; 88.81 mW against the 110 mW goal; mutants 27 of 30 and 20 of 20; footprint equal to A0's

@@ -31,16 +31,16 @@ monohull_b0,timed_endpoints,124783
 monohull_b0,wire_length_um,1.13513e+07
 monohull_c0,bench_shot_interval_cycles,32
 monohull_c0,bench_veto_latency_cycles,32
-monohull_c0,cell_area_um2,2.69068e+06
+monohull_c0,cell_area_um2,2.70715e+06
 monohull_c0,core_area_um2,8.44163e+06
 monohull_c0,die_area_um2,8.56796e+06
 monohull_c0,excepted_endpoints,10233
 monohull_c0,exceptions,21
-monohull_c0,hold_slack_ns,0.11396
+monohull_c0,hold_slack_ns,0.109784
 monohull_c0,max_delays_ns,6.25
 monohull_c0,period_ns,6.25
-monohull_c0,power_mw,88.6716
-monohull_c0,setup_slack_ns,0.062467
+monohull_c0,power_mw,88.806
+monohull_c0,setup_slack_ns,0.302556
 monohull_c0,synth_cells,107010
 monohull_c0,timed_endpoints,124425
-monohull_c0,wire_length_um,1.11123e+07
+monohull_c0,wire_length_um,1.11491e+07
