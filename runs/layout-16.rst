@@ -116,3 +116,6 @@ repair need a new C0 layout, which was not made.
 
 Not run: the release bars (``--release``) and a run from a fresh clone; placer seeds other than the
 committed one on layout 16 and C0 layout 3.
+
+The whole runs of A0 and B0 with the tests of 72ec549, and C0's layouts after layout 3, are recorded in
+``runs/c0-layout-5.rst``.
