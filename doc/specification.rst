@@ -959,7 +959,8 @@ Revision C0 clock gating
 
 C0 is a full-layer revision of the block. It takes A0's RTL with both changes of B0 and adds clock gates
 in front of the registers that load only a few times per shot, on A0's outline, pins and macro placement.
-Its sign-off goal is at most 110 mW on the workload run of the testbench, against 157.4 mW for A0 and B0.
+Its sign-off goal is at most 110 mW on the workload run of the testbench, against 157.4 mW for A0 and B0
+at release 1.0.1 (153.58 mW on layout 16).
 
 In A0's sign-off power run the 24,109 flops take 95.5 mW, the 4,800 buffers and inverters of the clock
 tree 41.6 mW, the SRAMs 4.7 mW, the 165 clock gates 0.45 mW and the other logic 15.2 mW. A flop on a
