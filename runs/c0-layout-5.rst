@@ -104,5 +104,9 @@ worst hold +0.110 ns, static drop 0.16% (1.87 mV on VSS), clock slew 115.5 ps at
 Hand-off views of all three revisions were written again (``make handoff-views`` for A0, B0 and C0,
 then ``make c0-footprint``); the LEF pin check passes 7 of 7 on each.
 
+Local CI: ``.ci/run`` in a fresh clone of c305786 with no ``build/`` and an empty ``HOME`` passed 30
+of 30 steps (about 43 minutes, beside other runs). Its A0 and C0 final DEFs are byte for byte those of
+layout 16 and C0 layout 5 in the project folder.
+
 Not run: the release bars (``--release``) and a run from a fresh clone; placer seeds other than the
 committed one.
