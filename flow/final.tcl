@@ -9,6 +9,41 @@ set dbu [$block getDbUnitsPerMicron]
 
 # Filler cells
 # Fill cells alone: the kit's decap cells break rule M1.b.
+# Every cell, fill cells too, carries a pSD strip along its VSS rail that reaches past its edges,
+# 0.07 um on most cells and 0.24 or 0.3 um on sg13g2_buf_8 and sg13g2_slgcp_1, so cells side by side
+# give one strip. An empty site leaves a break of 0.34 um or less, and where a cell of the row across
+# the rail reaches into it, the break can fall under the 0.31 um of rule pSD.b. Fill cells take every
+# free site, and a gap narrower than two sites between two row pieces at one height, as where a
+# mouth's tie row ends one site short of the next row piece, gets a row piece of its own first. The
+# sites under the hard blockages of the tie rows and the repeater rows stay empty, since the
+# placement check allows no cell there; the tiled DRC of the GDS (scripts/drc_tiles.py) checks them.
+set bridged 0
+set pieces [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend pieces [$box yMin] [list [$box xMin] [$box xMax] $row]
+}
+dict for {y list} $pieces {
+  set list [lsort -integer -index 0 $list]
+  foreach west [lrange $list 0 end-1] east [lrange $list 1 end] {
+    lassign $west west_x0 west_x1 west_row
+    lassign $east east_x0 east_x1 east_row
+    set site [$west_row getSite]
+    set site_width [$site getWidth]
+    set gap [expr {$east_x0 - $west_x1}]
+    if {$gap <= 0 || $gap >= 2 * $site_width} {
+      continue
+    }
+    if {$gap % $site_width != 0 || [$west_row getOrient] ne [$east_row getOrient] || [$east_row getSite] ne $site} {
+      error "rows [$west_row getName] and [$east_row getName] leave a gap of $gap dbu off the site grid"
+    }
+    odb::dbRow_create $block [$west_row getName]_bridge $site $west_x1 $y [$west_row getOrient] HORIZONTAL \
+      [expr {$gap / $site_width}] $site_width
+    incr bridged
+  }
+}
+puts "final: $bridged gaps between row pieces given rows of their own"
+
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement
