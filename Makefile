@@ -227,6 +227,28 @@ $(FILLED_GDS): $(LAYOUT_DIR)/fill.sha
 	  || { tail -n 30 $(LAYOUT_DIR)/fill.log; exit 1; }
 	@grep -E "^(before|after|fill):" $(LAYOUT_DIR)/fill.log
 
+# The kit's DRC in tiles
+# The sign-off's drc check runs the kit's main rules over the whole die, and on a block of this
+# size it leaves out the extra rules of the maximal deck. This check runs both decks over the whole
+# final GDS, cut into tiles with margins, and fails on any marker (scripts/drc_tiles.py).
+.PHONY: drc-tiles
+
+DRC_JOBS ?= $(THREADS)
+DRC_TILES_GDS ?= $(LAYOUT_DIR)/final.gds
+DRC_TILES_DIR ?= $(LAYOUT_DIR)/drc_tiles
+
+drc-tiles: $(DRC_TILES_DIR).txt
+	@tail -n 1 $<
+
+$(DRC_TILES_DIR).sha: FORCE $(DRC_TILES_GDS)
+	$(call stamp,scripts/drc_tiles.py $(DRC_TILES_GDS),$(PDK_ROOT))
+
+$(DRC_TILES_DIR).txt: $(DRC_TILES_DIR).sha
+	rm -rf $(DRC_TILES_DIR)
+	python3 scripts/drc_tiles.py $(DRC_TILES_GDS) --top $(TOP) --out $(DRC_TILES_DIR) --jobs $(DRC_JOBS) > $@.new 2>&1 \
+	  || { cat $@.new; rm -f $@.new; exit 1; }
+	mv $@.new $@
+
 # Spare cells against their map, the chains and the final layout
 .PHONY: spare-check
 
@@ -363,7 +385,7 @@ route-check: $(LAYOUT_DIR)/10_final.odb scripts/route_check.py $(OWN_PENDING)
 # command on every check in both modes. Its verdict is the last line of its output.
 .PHONY: signoff own-checks
 
-own-checks: equiv equiv-layout reset-x scan-shift floorplan-check capacity-probe route-check spare-check clock-report routed-pictures
+own-checks: equiv equiv-layout reset-x scan-shift floorplan-check capacity-probe route-check spare-check clock-report routed-pictures drc-tiles
 
 signoff: own-checks
 	signoff run signoff/monohull.toml -j $(THREADS) --record
@@ -373,7 +395,7 @@ signoff: own-checks
 # Revision B0 on the signed-off A0 layout: the ECO with its own checks, the XOR, the proof, the changed
 # paths' slack, then the sign-off command on B0's configuration
 .PHONY: signoff-b0 b0-checks
-b0-checks: eco-b0 xor-b0 equiv-b0 b0-synth b0-eco-paths b0-paths
+b0-checks: eco-b0 xor-b0 drc-tiles-b0 equiv-b0 b0-synth b0-eco-paths b0-paths
 
 signoff-b0: b0-checks
 	signoff run signoff/monohull_b0.toml -j $(THREADS) --record

@@ -1,6 +1,6 @@
 # Revision B0 on the A0 layout: the metal-only ECO, the base-layer XOR and the equivalence proof
 # The ECO script reads the A0 database of A0_LAYOUT_DIR and writes B0's views into build/b0/eco.
-.PHONY: eco-b0 xor-b0 equiv-b0 b0-eco-paths
+.PHONY: eco-b0 xor-b0 drc-tiles-b0 equiv-b0 b0-eco-paths
 
 A0_LAYOUT_DIR ?= build/flow
 B0_DIR ?= build/b0
@@ -36,6 +36,10 @@ $(B0_XOR): $(B0_ECO_DIR)/xor.sha
 	python3 scripts/base_xor.py $(A0_LAYOUT_DIR)/final.gds $(B0_ECO_DIR)/final.gds --top $(TOP) \
 	  --layer-map $(KIT_LAYERS) --threads $(THREADS) > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
 	mv $@.new $@
+
+# The kit's DRC in tiles on the B0 GDS, main and extra rules, as for A0
+drc-tiles-b0: $(B0_ECO_REPORT)
+	$(MAKE) --no-print-directory drc-tiles DRC_TILES_GDS=$(B0_ECO_DIR)/final.gds DRC_TILES_DIR=$(B0_ECO_DIR)/drc_tiles
 
 # Equivalence of the B0 netlist with the patched RTL
 # As for the layout netlist, the proof holds the design in functional mode and takes the scan outputs

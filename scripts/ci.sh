@@ -56,6 +56,7 @@ step routed make final routed-pictures
 step route-check python3 scripts/route_check.py build/flow/9_eco_drc.rpt --final-log build/flow/10_final.log --def build/flow/final.def --pending signoff/pending
 step spare-check make spare-check
 step clock-report make clock-report
+step drc-tiles make drc-tiles DRC_JOBS=14
 
 # Revision B0 on the routed A0 layout
 step b0-eco make eco-b0
@@ -67,7 +68,7 @@ step c0-function bash -c "make c0-source && signoff run signoff/monohull_c0.toml
 step c0-fifo-reset make fifo-reset FIFO_SOURCE=build/c0/src/rtl/async_fifo.sv FIFO_RESET_DIR=build/c0/fifo_reset
 step c0-synthesis make c0-synth
 step c0-layout make c0-layout
-step c0-checks make c0-checks
+step c0-checks make c0-checks DRC_JOBS=14
 
 mkdir -p build/ci
 cp "$logs"/*.log build/ci/
