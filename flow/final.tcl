@@ -44,6 +44,64 @@ dict for {y list} $pieces {
 }
 puts "final: $bridged gaps between row pieces given rows of their own"
 
+# Lone sites
+# A free site with no cell beside it in its row, as the first site of a repeater row that holds no
+# repeater, would take a lone sg13g2_fill_1, whose pSD strip of 0.62 x 0.36 um is under the
+# 0.25 um2 of rule pSD.k. Such a site gets a hard placement blockage of its own and stays empty.
+set heights [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend heights [$box yMin] [list [$box xMin] [$box xMax] [[$row getSite] getWidth]]
+}
+set covered [dict create]
+set cell_edges [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {![$inst isPlaced] || ![dict exists $heights [$box yMin]]} {
+    continue
+  }
+  dict lappend covered [$box yMin] [list [$box xMin] [$box xMax]]
+  dict set cell_edges [$box yMin] [$box xMin] 1
+  dict set cell_edges [$box yMin] [$box xMax] 1
+}
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    continue
+  }
+  set box [$blockage getBBox]
+  foreach y [dict keys $heights] {
+    if {$y >= [$box yMin] && $y < [$box yMax]} {
+      dict lappend covered $y [list [$box xMin] [$box xMax]]
+    }
+  }
+}
+set lone 0
+dict for {y pieces} $heights {
+  set spans [lsort -integer -index 0 [expr {[dict exists $covered $y] ? [dict get $covered $y] : {}}]]
+  foreach piece $pieces {
+    lassign $piece x0 x1 site_width
+    set free_from $x0
+    foreach span [concat $spans [list [list $x1 $x1]]] {
+      lassign $span s0 s1
+      if {$s1 <= $free_from || $s0 < $x0 && $s1 <= $x0} {
+        continue
+      }
+      set free_to [expr {min($s0, $x1)}]
+      if {$free_to - $free_from == $site_width
+          && ![dict exists $cell_edges $y $free_from] && ![dict exists $cell_edges $y $free_to]} {
+        set height [expr {$y + [[[lindex [$block getRows] 0] getSite] getHeight]}]
+        odb::dbBlockage_create $block $free_from $y $free_to $height
+        incr lone
+      }
+      set free_from [expr {max($free_from, $s1)}]
+      if {$free_from >= $x1} {
+        break
+      }
+    }
+  }
+}
+puts "final: $lone lone free sites blocked"
+
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement
