@@ -95,9 +95,31 @@ def run_tile(entry, drc, out):
 
 
 def marker_boxes(report):
-    """Yields (rule, box in um) for every marker of a KLayout report database."""
+    """Yields (rule, box in um in the tile's top cell) for every placement of every marker of a report.
+
+    In deep mode the deck reports a marker in the cell where it finds it, with that cell's references
+    up to the top, so a marker in a cell placed several times yields a box for each placement."""
     database = rdb.ReportDatabase()
     database.load(report)
+    placements = {}
+
+    def placed(cell_id, depth=0):
+        if cell_id in placements:
+            return placements[cell_id]
+        if depth > 64:
+            raise ValueError(f"{report}: cell references nested deeper than 64")
+        cell = database.cell_by_id(cell_id)
+        if cell is None:
+            raise ValueError(f"{report}: marker in cell {cell_id}, which the report does not hold")
+        references = list(cell.each_reference())
+        if not references:
+            found = [db.DCplxTrans()]
+        else:
+            found = [above * reference.trans for reference in references
+                     for above in placed(reference.parent_cell_id, depth + 1)]
+        placements[cell_id] = found
+        return found
+
     for item in database.each_item():
         rule = database.category_by_id(item.category_id()).name()
         values = list(item.each_value())
@@ -114,7 +136,8 @@ def marker_boxes(report):
                 box = value.edge().bbox()
             else:
                 raise ValueError(f"{report}: marker of {rule} with a value that is not a shape: {value}")
-            yield rule, box
+            for trans in placed(item.cell_id()):
+                yield rule, box.transformed(trans)
 
 
 def judge(entry, edge):
