@@ -228,9 +228,9 @@ $(FILLED_GDS): $(LAYOUT_DIR)/fill.sha
 	@grep -E "^(before|after|fill):" $(LAYOUT_DIR)/fill.log
 
 # The kit's DRC in tiles
-# The sign-off's drc check runs the kit's main rules over the whole die, and on a block of this
-# size it leaves out the extra rules of the maximal deck. This check runs both decks over the whole
-# final GDS, cut into tiles with margins, and fails on any marker (scripts/drc_tiles.py).
+# The sign-off's drc check runs the kit's main deck over the whole die, and on a block of this size
+# it leaves out the extra rules, which the kit's maximal deck holds. This check runs the maximal deck
+# over the whole final GDS, cut into tiles with margins, and fails on any marker (scripts/drc_tiles.py).
 .PHONY: drc-tiles
 
 DRC_JOBS ?= $(THREADS)

@@ -37,7 +37,7 @@ $(B0_XOR): $(B0_ECO_DIR)/xor.sha
 	  --layer-map $(KIT_LAYERS) --threads $(THREADS) > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
 	mv $@.new $@
 
-# The kit's DRC in tiles on the B0 GDS, main and extra rules, as for A0
+# The kit's maximal DRC deck in tiles on the B0 GDS, as for A0
 drc-tiles-b0: $(B0_ECO_REPORT)
 	$(MAKE) --no-print-directory drc-tiles DRC_TILES_GDS=$(B0_ECO_DIR)/final.gds DRC_TILES_DIR=$(B0_ECO_DIR)/drc_tiles
 

@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 """Runs the kit's maximal KLayout DRC deck over a whole GDS in tiles, and fails on any marker.
 
-The maximal deck holds the kit's main rules and its extra ones. Each tile is cut out of the GDS with
-a margin around it, and the deck checks the cut in a KLayout process of one thread, several tiles at
-a time, with the switches that the kit's run_drc.py gives it (density left to the fill flow). A
+The maximal deck holds the kit's extra rules, those beyond its main deck (ihp-sg13g2.drc), which the
+sign-off's drc check runs over the whole die. Each tile is cut out of the GDS with a margin around it,
+and the deck checks the cut in a KLayout process of one thread, several tiles at a time, with the
+switches that the kit's run_drc.py gives it (density left to the fill flow). A
 marker counts in the tile whose core holds its centre. Cutting leaves edges at the border of the cut
 that break rules of their own, so a marker that comes closer than EDGE um to that border is not
 counted; with MARGIN (12 um) larger than EDGE (5.5 um) plus the deck's widest reach (5 um, leaving
