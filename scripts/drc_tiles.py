@@ -145,8 +145,13 @@ def judge(entry, edge):
     """Splits a tile's markers into those that count and those at the border of its cut."""
     cx0, cy0, cx1, cy1 = entry["core"]
     kx0, ky0, kx1, ky1 = entry["cut"]
-    counted, at_border = [], 0
+    counted, at_border, seen = [], 0, set()
     for rule, box in marker_boxes(entry["report"]):
+        # The deck may report one marker both in the cell whose shapes it involves and in the top
+        key = (rule, round(box.left, 3), round(box.bottom, 3), round(box.right, 3), round(box.top, 3))
+        if key in seen:
+            continue
+        seen.add(key)
         if (box.left < kx0 + edge or box.bottom < ky0 + edge
                 or box.right > kx1 - edge or box.top > ky1 - edge):
             at_border += 1
