@@ -4,13 +4,12 @@
 The maximal deck holds the kit's extra rules, those beyond its main deck (ihp-sg13g2.drc), which the
 sign-off's drc check runs over the whole die. Each tile is cut out of the GDS with a margin around it,
 and the deck checks the cut in a KLayout process of one thread, several tiles at a time, with the
-switches that the kit's run_drc.py gives it (density left to the fill flow). A
-marker counts in the tile whose core holds its centre. Cutting leaves edges at the border of the cut
-that break rules of their own, so a marker that comes closer than EDGE um to that border is not
-counted; with MARGIN (12 um) larger than EDGE (5.5 um) plus the deck's widest reach (5 um, leaving
-out the pad and seal rules, whose shapes a block does not draw), every real marker of a core lies
-clear of it. A marker longer than the margin, such as the width of a wire along the tile border, is
-counted only where its part lies inside a core and clear of the border.
+switches that the kit's run_drc.py gives it (density left to the fill flow). A marker is judged by
+its part that lies more than EDGE um inside the border of the cut: cutting leaves edges at that
+border that break rules of their own, within the deck's widest reach of it (5 um, leaving out the
+pad and seal rules, whose shapes a block does not draw), so a marker with no such part is left out. A marker counts in the tile whose core holds the centre of that part. With MARGIN
+(12 um) larger than EDGE (5.5 um) plus that reach, every real marker counts in at least one tile; one
+that crosses a core's edge may count in both tiles.
 
 Exit status: 0 with no marker, 1 with markers, 2 where a tile could not be checked.
 """
@@ -152,12 +151,14 @@ def judge(entry, edge):
         if key in seen:
             continue
         seen.add(key)
-        if (box.left < kx0 + edge or box.bottom < ky0 + edge
-                or box.right > kx1 - edge or box.top > ky1 - edge):
+        # The part of the marker that lies clear of the cut's border
+        x0, y0 = max(box.left, kx0 + edge), max(box.bottom, ky0 + edge)
+        x1, y1 = min(box.right, kx1 - edge), min(box.top, ky1 - edge)
+        if x0 > x1 or y0 > y1:
             at_border += 1
             continue
-        x = (box.left + box.right) / 2
-        y = (box.bottom + box.top) / 2
+        x = (x0 + x1) / 2
+        y = (y0 + y1) / 2
         if cx0 <= x < cx1 and cy0 <= y < cy1:
             counted.append({"rule": rule, "box": [round(box.left, 3), round(box.bottom, 3),
                                                   round(box.right, 3), round(box.top, 3)]})
