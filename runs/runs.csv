@@ -38,3 +38,6 @@ layout-16-final,2026-12-26,72a4a93,whole sign-off,3,117667,0.121,,0,0.118,3,0,27
 layout-16-b0-final,2026-12-26,43dd702,whole sign-off,3,117664,0.121,,0,0.118,,0,2720118,B0 ECO on layout 16 again with the same four spare gates; empty base-layer XOR; SIGNOFF PASS with 30 checks; mutants 26 of 30 and 19 of 20
 c0-layout-4,2026-12-26,d6e88de,whole sign-off (stopped after slack),3,107010,-0.0035,,-0.0035,,2,0,,clk root beside its port and no chain end on an early synchronizer stage: antenna and crossings pass; setup missed by 0.0035 ns on group 0's read data path that the flow read at +0.243 ns; run stopped
 c0-layout-5,2026-12-26,c305786,whole sign-off,3,107010,0.303,,0,0.110,2,0,2707150,C0 with the routed touch-up aiming 0.35 ns; SIGNOFF PASS with 30 checks; 88.81 mW against the 110 mW goal; mutants 27 of 30 and 20 of 20; footprint equal to A0's
+layout-17,2026-12-27,6317c18,whole sign-off,3,117667,0.121,,0,0.118,3,0,2720118,layout 16 with the final stage's row bridges and lone-site blockages; maximal deck in 63 tiles 0 markers; SIGNOFF PASS with 29 checks; mutants 26 of 30 and 19 of 20; 153.58 mW
+layout-17-b0,2026-12-27,6317c18,whole sign-off,3,117664,0.121,,0,0.118,,0,2720118,B0 ECO on layout 17 with the same four spare gates; empty base-layer XOR; maximal deck in 63 tiles 0 markers; SIGNOFF PASS with 30 checks; mutants 26 of 30 and 19 of 20
+c0-layout-6,2026-12-27,6317c18,whole sign-off,3,107010,0.303,,0,0.110,2,0,2707150,C0 layout 5 with the same final stage; maximal deck in 63 tiles 0 markers; SIGNOFF PASS with 30 checks; 88.81 mW; mutants 27 of 30 and 20 of 20
